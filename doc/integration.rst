@@ -1,0 +1,156 @@
+..
+   ============================================================================
+   integration.rst  What chip integration needs from and for Chubut-DM
+   ============================================================================
+
+================================
+Chubut-DM Integration Notes
+================================
+
+1 Design
+========
+
+Chubut-DM is delivered as one hard block, ``chubut_dm``, with eight instances
+of the hardened partition ``dm_partition`` around a vertical spine. Payload
+enters and leaves on the north edge, amplitudes on the south edge, the
+AXI4-Lite port is on the east edge, and clock, resets and scan are on the west
+edge. The function, floorplan and clocking are given in the specification,
+and the ports, registers and protocols in the interface specification. These
+notes give what the chip must provide around the block.
+
+2 Clocks
+========
+
+The block has one clock port, ``clk``, at 1.25 ns in ``func`` and 10 ns in
+``shift``. The AXI clock ``axi_clk`` is made inside the block by a clock gate
+whose enable is the port ``axi_clk_en``.
+
+The chip's clock controller must drive ``axi_clk_en`` from a register on
+``clk``, high in every other cycle. It must make the AXI master's clock from
+the same enable with the same kind of gate on the same ``clk`` branch, so that
+the master's clock and ``axi_clk`` rise on the same ``clk`` edges.
+``axi_clk_en`` must toggle whenever ``clk`` runs, while either reset is
+asserted too, because the AXI registers reset synchronously. In ``shift``
+mode the value of ``axi_clk_en`` does not matter, since ``test_mode`` opens
+the gate.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers. The chip's clock tree must therefore balance the clocks of the
+block's neighbours (the client framer, the FEC encoder and decoder and the
+AXI master) to the block's published insertion delay, which the hand-off
+gives for ``clk`` and for ``axi_clk``.
+
+3 Port timing
+=============
+
+The following table gives the part of each cycle that the block leaves to
+the chip, as the maximum delay outside the block. The minimum delay is 0 ps on
+every port, so an input may change at the clock's arrival at the port
+registers and an output holds its value until then. Inputs are characterised
+with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 10 fF load.
+
+============================================  =====  ===========  =========  =========  ==========
+Ports                                         Edge   Clock        Mode       Input      Output
+============================================  =====  ===========  =========  =========  ==========
+``pl_in_*``, ``pl_out_*``                     north  ``clk``      ``func``   500 ps     500 ps
+``amp_in_*``, ``amp_out_*``                   south  ``clk``      ``func``   560 ps     560 ps
+``s_axi_*``                                   east   ``axi_clk``  ``func``   1.25 ns    1.25 ns
+``axi_clk_en``                                west   ``clk``      ``func``   500 ps
+``scan_en``, ``test_mode``                    west                ``func``   static     
+every port but ``clk`` and the resets         any    ``clk``      ``shift``  5 ns       5 ns
+============================================  =====  ===========  =========  =========  ==========
+
+The ``s_axi_*`` budgets count from the mean arrival of ``axi_clk`` at the AXI
+port registers, and the AXI master's clock must arrive there at the same time
+(Section 2). The hold check at the ``s_axi_*`` inputs uses the same reference
+with a minimum delay of 0 ps. ``axi_clk_en`` has a setup and a hold budget
+against ``clk`` because it sets the phase of ``axi_clk`` in every cycle, and
+its path inside the block is checked as a clock-gating setup and hold check at
+both corners.
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and may change at any time.
+
+4 Resets
+========
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer inside the block. Their minimum assertion and effects are given
+in the following table.
+
+===============  ==============================  ==============================================
+Port             Minimum assertion               Effect
+===============  ==============================  ==============================================
+``core_rst_n``   2 ``clk`` cycles                Clears the datapath, discards partial frames,
+                                                 clears ERROR_COUNT, keeps the registers
+``axi_rst_n``    2 ``axi_clk`` cycles            Clears the registers and ENABLE, the frame in
+                 (4 ``clk`` cycles)              flight finishes and the block drains
+===============  ==============================  ==============================================
+
+The two resets can be asserted and released in any order. ``clk`` and
+``axi_clk_en`` must keep running through both. Every ``ready`` and ``valid``
+output changes only at a clock edge, also when a reset is asserted, and no
+port accepts a transfer while the logic behind it is in reset. The sequence
+of edges and the full effects are in the interface specification,
+Sections 5.2 and 5.3, and the derivation of the minimum lengths is in the
+specification, Section 6.3. The table memories keep their contents through
+every reset.
+
+5 Modes
+=======
+
+The block has two modes, set as in the following table.
+
+=========  ===========  =============  ========  ==============================================
+Mode       ``scan_en``  ``test_mode``  ``clk``   Use
+=========  ===========  =============  ========  ==============================================
+``func``   0            0              1.25 ns   Operation
+``shift``  1            1              10 ns     Scan shift through 16 chains, ``scan_in[i]``
+                                                 to ``scan_out[i]``
+=========  ===========  =============  ========  ==============================================
+
+In ``shift`` every clock gate passes the clock and the reset synchronizers
+pass their ports, so the chip's test controller has direct control of both
+resets. ``scan_out`` is 0 in ``func``.
+
+6 Hand-off views
+================
+
+The views of the following table are built by ``make`` from the block's own
+checkout. None of them is committed.
+
+===================  ====================================================
+View                 Content
+===================  ====================================================
+GDS                  Layout of the top with the eight partitions
+LEF                  Abstract of the top: size, pins, blockages
+Liberty              Timing model of the top at SS, TT and FF
+Netlist              Verilog netlist of the top and the partition
+SPEF                 Parasitics of the top and of the partition
+SDC                  Constraints of ``func`` and ``shift``
+Budgets              Port budgets of the top and of the partition
+Pin order            Order of the pins on each edge
+Insertion delays     Mean clock arrival at the port registers for
+                     ``clk`` and ``axi_clk``, at each corner
+===================  ====================================================
+
+The insertion delays, the scan chain lengths and the Liberty figures come
+from the routed database and are not measured yet.
+
+7 Table loading
+===============
+
+Software must load the table before it sets ENABLE. The procedure is given
+below, with the register offsets of the interface specification, Section 4.
+
+1. Check that STATUS reads ACTIVE = 0 and BUSY = 0, and that CTRL.ENABLE is
+   0.
+2. Write COMPOSITION, ROOT, WEIGHT01 and WEIGHT23 for the composition in use.
+3. For every row address from 0 to 1,023, write TABLE_DATA_LO, then
+   TABLE_DATA_HI, then the address to TABLE_WRITE, and wait for the write
+   response. Rows at and beyond the number of states are written with 0.
+4. If a response is SLVERR, write that row again once the cause has cleared.
+5. Set CTRL.ENABLE.
+
+One write to TABLE_WRITE reaches all 32 table copies, so step 3 is made once
+for the block. The table must be loaded again after a change of composition,
+but not after a reset, since the macros keep their contents.
