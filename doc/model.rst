@@ -162,7 +162,7 @@ indices, 10,000 error trials and 1,000 frames, with seed 1.
 =====================  =====================================================================
 Item                   Expected result
 =====================  =====================================================================
-Helpers                (5, 5, 5, 5) and (8, 6, 4, 3) are rejected, T and V hold at 2^16
+Basic functions        (5, 5, 5, 5) and (8, 6, 4, 3) are rejected, T and V hold at 2^16
                        and 2^32 (once)
 Figures                States, root address, weights and root count as in the
                        specification, Section 3.1, root count at least 2^30 and within the

@@ -37,7 +37,7 @@ module dm_model_check;
   typedef logic [3:0][10:0] weights_t;
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Utility functions
   // --------------------------------------------------------------------------
 
   // splitmix64, so that both simulators draw the same numbers
