@@ -115,6 +115,8 @@ module dm_part_port #(
   // Output registers
   // --------------------------------------------------------------------------
 
+  // The answer data resets with its valid, so it is 0 whenever valid is 0,
+  // also after a grant that was taken just before a reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       idx_rptr   <= '0;
@@ -125,6 +127,8 @@ module dm_part_port #(
       didx_wptr  <= '0;
       stat_busy  <= 1'b0;
       stat_error <= '0;
+      seq_data   <= '0;
+      didx_data  <= '0;
     end else begin
       idx_rptr   <= idx_rptr_next;
       seq_valid  <= seq_valid_next;
@@ -134,12 +138,9 @@ module dm_part_port #(
       didx_wptr  <= didx_wptr_next;
       stat_busy  <= stat_busy_next;
       stat_error <= stat_error_next;
+      seq_data   <= seq_data_next;
+      didx_data  <= didx_data_next;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    seq_data  <= seq_data_next;
-    didx_data <= didx_data_next;
   end
 
 endmodule
