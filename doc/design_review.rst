@@ -62,7 +62,7 @@ R7    A core reset 1.5 cycles after a table     moderate  The response waits unt
 R8    ``scan_en`` passed a partition boundary   moderate  ``clk``, ``scan_en``, ``test_mode``,          Scan shift simulation through
       register, so partition flops shifted one            ``scan_in`` and ``scan_out`` pass no          every chain
       edge late and captured once more.                   boundary register.
-R9    A sequence with nine 0s walked from row   moderate  Every load writes all 1,024 rows, zeros       ``test=errors`` with every
+R9    A sequence with nine 0s walked from row   moderate  Every load writes all 1,024 rows, zeros       ``test=invalid`` with every
       104 to row 1023, which was never                    beyond the last state, and the dematcher      kind of composition error
       written, so its index was undefined.                counts the remaining amplitudes of each
                                                           level.

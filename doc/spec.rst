@@ -336,26 +336,26 @@ Behind the synchronizer every register has a synchronous reset, since no
 ASAP7 scan flop has an asynchronous one. The reset then passes the register
 stages of the following table.
 
-============  =============================================  ==============================
-Stage         Core domain (``clk``)                          AXI domain (``axi_clk``)
-============  =============================================  ==============================
-Synchronizer  ``dm_reset_sync`` on ``clk``                   ``dm_reset_sync`` on ``axi_clk``
-1             Port gate register in the spine                Port gate register
-2             Hub register, drives ``rst_n`` of every        Reset register of the
-              partition and the spine's stage 3              register file
-3             Partition pin register, and an equal
-              register in the spine
-Logic         Synchronous reset of every core register       Synchronous reset of every AXI
-                                                             register
-============  =============================================  ==============================
+============  ==============================================  ========================================
+Stage         Core domain (``clk``)                           AXI domain (``axi_clk``)
+============  ==============================================  ========================================
+Synchronizer  ``dm_reset_sync`` on ``clk``                    ``dm_reset_sync`` on ``axi_clk``
+1             Hub register                                    Register file register
+2             Hub register, drives ``rst_n`` of every         Register file register
+              partition and stage 3 of every spine unit
+3             Partition pin register, and one register in
+              each spine unit
+Logic         Synchronous reset of every core register        Synchronous reset of every AXI register
+============  ==============================================  ========================================
 
-The port gates take the AND of stage 1 and the last stage. They close one
-edge after the synchronizer output falls, at least two edges before the logic
-enters reset, and open on the edge at which the logic leaves reset. The edge
-counts are those of the interface specification, Section 5.2. Every core
-register, in the spine and in the partitions, passes the same number of
-stages and so leaves reset on the same edge. Every register on a pointer,
-valid or grant path is reset.
+Each port gate is a register that takes the synchronizer output AND the
+stage before the last, so it closes one edge after the synchronizer output
+falls, at least two edges before the logic enters reset, and opens on the edge
+at which the logic leaves reset. The core status bit CORE_RESET is built the
+same way. The edge counts are those of the interface specification,
+Section 5.2. Every core register, in the spine and in the partitions, passes
+the same number of stages and so leaves reset on the same edge. Every
+register on a pointer, valid or grant path is reset.
 
 A core reset alone clears the core registers of the spine and of all eight
 partitions on one edge: port registers, gearbox residues, landing queues,
@@ -391,23 +391,28 @@ least L + 1 edges, and the core's CORE_RESET, which follows the gates, is 1 on
 at least L + 3 edges.
 
 The conditions that the length must meet are given in the following table,
-with the edges of the domain's own clock unless stated.
+in edges of the domain's own clock unless stated. The loader and the register
+file use a four-phase handshake, so a request is withdrawn only after it has
+been answered or the core has been seen in reset, and a new request waits
+until the acknowledge has fallen.
 
 ======  ========================================================  ==================  ==================
 Domain  Condition                                                 Needs               At L = 2
 ======  ========================================================  ==================  ==================
 Core    Every core register takes its synchronous reset           1 edge              3 edges
-Core    CORE_RESET and the loader's acknowledge, which the AXI    2 edges             3 edges
-        domain reads, keep their reset values long enough for an
-        ``axi_clk`` edge to see them
+Core    The core status that the AXI domain reads (CORE_RESET,    2 edges             3 edges
+        the loader's acknowledge) keeps its reset value for two
+        ``clk`` cycles, so that an ``axi_clk`` edge sees it
 Core    The register file sees CORE_RESET while a table write is  1 ``axi_clk`` edge  2 ``axi_clk``
-        open, answers SLVERR and withdraws its request before                         edges
-        the loader leaves reset
+        open, answers SLVERR and drops its request before the                         edges
+        loader leaves reset
 AXI     Every AXI register takes its synchronous reset            1 edge              3 edges
+AXI     The register file accepts no table write while the        none, the           any length
+        loader still acknowledges an abandoned one                handshake waits
 ======  ========================================================  ==================  ==================
 
 Every condition is met from L = 1. The limits are set at L = 2, which leaves
-one edge to spare on each.
+at least one edge to spare wherever the length matters.
 
 6.4 Modes
 ---------
@@ -514,25 +519,25 @@ sets the size.
 The spine runs north to south between the columns. Its north end holds the
 north port registers and the index units, its south end the south port
 registers and the sequence units, and the hub sits at mid-height. Its width
-is set by the vertical wires on M5 and M7 at the densest cut, beside the hub,
-which carries the wires of the four partitions on that side and those of the
-spine end. The count is given in the following table.
+is set by the vertical wires on M5 and M7 at the densest cut, just south of
+the hub. That cut carries the wires of the four southern partitions and those
+of the south end, which are counted in the following table.
 
-================================================  =======  ==========
-Wires beside the hub, one side                    Each     Total
-================================================  =======  ==========
-Broadcast buses (index or sequence, table,        214      214
-configuration), shared by the partitions
-Valid, engine, grant and reset bits               9        36
-per partition
-Answers, pointers and status per partition        99       396
-Spine end to hub (data, grants, pointer copies)            about 180
-Total                                                      about 830
-================================================  =======  ==========
+====================================================  ======  ======
+Wires south of the hub                                Each    Total
+====================================================  ======  ======
+Index, sequence, table and configuration buses and    219     219
+``rst_n``, shared by the partitions
+Valid and grant bits of each partition                4       16
+Answers, pointers and status of each partition        99      396
+Spine end to hub: data, grants, answers and pointer           195
+copies
+Total                                                         826
+====================================================  ======  ======
 
 M5 (48 nm pitch) and M7 (64 nm pitch) give 36.5 vertical tracks per um
 together. With 55% of them used for signals, the rest being left for the M7
-power straps, the clock tree and detours, the 830 wires need about 41 um, so
+power straps, the clock tree and detours, the 826 wires need about 41 um, so
 the spine is about 40 um wide.
 
 8.3 Channels and keep-out
