@@ -1,0 +1,83 @@
+{
+  "top": "dm_partition",
+  "files": [
+    "rtl/common/dm_clock_gate.sv",
+    "rtl/common/dm_reset_sync.sv",
+    "rtl/partition/dm_sram_256x64.sv",
+    "rtl/partition/dm_table.sv",
+    "rtl/partition/dm_queue.sv",
+    "rtl/partition/dm_matcher.sv",
+    "rtl/partition/dm_dematcher.sv",
+    "rtl/partition/dm_part_port.sv",
+    "rtl/partition/dm_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "chubut_dm_tb",
+    "files": [
+      "rtl/top/dm_axi_regs.sv",
+      "rtl/top/dm_hub.sv",
+      "rtl/top/dm_index_distributor.sv",
+      "rtl/top/dm_index_gatherer.sv",
+      "rtl/top/dm_north_port.sv",
+      "rtl/top/dm_run_control.sv",
+      "rtl/top/dm_sequence_distributor.sv",
+      "rtl/top/dm_sequence_gatherer.sv",
+      "rtl/top/dm_south_port.sv",
+      "rtl/top/dm_table_loader.sv",
+      "rtl/top/chubut_dm.sv",
+      "model/dm_model_pkg.sv",
+      "tb/chubut_dm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +composition=2",
+      "+test=core_reset +seed=3",
+      "+test=axi_reset +seed=4",
+      "+test=joint_reset +seed=5",
+      "+test=joint_reset +seed=6",
+      "+test=registers +seed=7",
+      "+test=enable +seed=8",
+      "+test=invalid +seed=9"
+    ],
+    "instance": "dut.u_part_w1"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dm_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/partition/config.mk",
+    "sdc": [
+      "flow/partition/dm_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_match_gamps",
+    "claimed": 12.8
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "DMA Controller with Generic Number of Communication Channels, Sections 3.1 and 3.2"
+    ]
+  }
+}
