@@ -88,7 +88,7 @@ module dm_dematcher (
   // --------------------------------------------------------------------------
 
   // A new sequence is taken only when the output queue has room for it and
-  // for every sequence still in flight, so the pipeline never has to stall.
+  // for every sequence still in flight. The pipeline then never stalls.
   assign walk_last     = walk_step == LAST_STEP;
   assign in_flight     = {2'd0, walk_active} + {2'd0, value_active && value_last} + {2'd0, sum_done};
   assign room          = {1'b0, index_count} + {1'b0, in_flight} <= 4'd3;
@@ -100,10 +100,12 @@ module dm_dematcher (
   assign remaining     = starting ? counts : walk_remaining;
   assign exhausted     = remaining[amplitude] == 5'd0;
 
+  // A count that is already 0 wraps around. The error flag is sticky, so the
+  // counts no longer matter for that sequence.
   always_comb begin
     for (int level = 0; level < 4; level++) begin
       next_remaining[level] = remaining[level];
-      if (level == int'(amplitude) && !exhausted) begin
+      if (level == int'(amplitude)) begin
         next_remaining[level] = remaining[level] - 5'd1;
       end
     end

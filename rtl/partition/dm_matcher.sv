@@ -51,7 +51,7 @@ module dm_matcher (
   logic [3:1][29:0] threshold;
   logic [3:1]       threshold_high;
   logic [3:0][9:0]  child;
-  logic [3:1][30:0] difference;
+  logic [3:1][29:0] difference;
   logic [3:1]       reached;
   logic [1:0]       choice;
   logic [29:0]      remainder;
@@ -75,7 +75,7 @@ module dm_matcher (
   );
 
   // --------------------------------------------------------------------------
-  // Cycle A: thresholds and child addresses
+  // Thresholds and child addresses in cycle A
   // --------------------------------------------------------------------------
 
   always_comb begin
@@ -111,28 +111,30 @@ module dm_matcher (
   end
 
   // --------------------------------------------------------------------------
-  // Cycle B: compare, subtract and choose the child
+  // Compare and choice in cycle B
   // --------------------------------------------------------------------------
 
   // A threshold of 2^30 or more is never reached, because the remainder of a
   // 30-bit index stays below it. Only its flag is kept.
   always_comb begin
+    logic [30:0] delta;
     for (int level = 1; level < 4; level++) begin
-      difference[level] = {1'b0, choose_remainder} - {1'b0, choose_threshold[level]};
-      reached[level]    = !choose_threshold_high[level] && !difference[level][30];
+      delta             = {1'b0, choose_remainder} - {1'b0, choose_threshold[level]};
+      difference[level] = delta[29:0];
+      reached[level]    = !choose_threshold_high[level] && !delta[30];
     end
   end
 
   always_comb begin
     if (reached[3]) begin
       choice    = 2'd3;
-      remainder = difference[3][29:0];
+      remainder = difference[3];
     end else if (reached[2]) begin
       choice    = 2'd2;
-      remainder = difference[2][29:0];
+      remainder = difference[2];
     end else if (reached[1]) begin
       choice    = 2'd1;
-      remainder = difference[1][29:0];
+      remainder = difference[1];
     end else begin
       choice    = 2'd0;
       remainder = choose_remainder;
@@ -144,7 +146,7 @@ module dm_matcher (
   // --------------------------------------------------------------------------
 
   // A new index is taken only when the output queue has room for it and for
-  // every sequence still in flight, so the loop never has to stall.
+  // every sequence still in flight. The loop then never stalls.
   assign finishing      = choose_active && choose_step == LAST_STEP;
   assign room           = {1'b0, sequence_count} + {3'd0, fetch_active} + {3'd0, choose_active} <= 4'd3;
   assign starting       = (!choose_active || finishing) && index_ready && room;

@@ -8,6 +8,7 @@ module dm_partition #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  // Scan pins have no RTL load until the chains are stitched
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -301,8 +302,8 @@ module dm_partition #(
   // Grant answers
   // --------------------------------------------------------------------------
 
-  // A grant to an empty queue answers with valid and data at 0, so the top
-  // can merge the answers of all partitions with an OR.
+  // A grant to an empty queue answers with valid and data at 0. The top
+  // merges the answers of all partitions with an OR.
   always_comb begin
     seq_valid_next  = 1'b0;
     seq_data_next   = '0;

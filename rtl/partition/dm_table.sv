@@ -26,7 +26,7 @@ module dm_table (
   // Bank select
   // --------------------------------------------------------------------------
 
-  // A table load and an engine read never meet, so the write simply wins.
+  // Table loads and engine reads never meet. The write takes priority.
   assign address = write_enable ? write_address : read_address;
 
   always_comb begin

@@ -3,10 +3,9 @@
 // Behavioural model of the 256x64 SRAM macro
 // ============================================================================
 
-// The kit's own model ORs every write into the old word, which corrupts a
-// table that is written twice. This one stores the written word. As in the
-// kit's model, an edge with ce_in low leaves rd_out unknown, and an unknown
-// address or write enable on an enabled edge corrupts the whole array.
+// The kit's model ORs each write into the old word, which corrupts a table
+// that is loaded twice. This model stores the written word and otherwise
+// behaves as the kit's model.
 
 module fakeram_256x64 (
   rd_out,

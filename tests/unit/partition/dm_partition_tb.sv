@@ -166,11 +166,13 @@ module dm_partition_tb #(
   bit   feeding            = 1'b0;
   bit   granting           = 1'b0;
   bit   junk_in_reset      = 1'b0;
+  bit   settling           = 1'b0;
   int   write_gap_percent  = 0;
   int   grant_gap_percent  = 0;
   int   forced_idx_writes  = 0;
   int   forced_dseq_writes = 0;
   int   raw_grants         = 0;
+  int   forced_engine      = 0;
   int   idx_turn           = 0;
   int   dseq_turn          = 0;
   int   seq_turn           = 0;
@@ -248,79 +250,87 @@ module dm_partition_tb #(
         didx_error_seen[engine].delete();
       end
       tbl_pending.delete();
+      settling = 1'b1;
     end else begin
 
-      // Answers to the grants of three edges ago
-      if (seq_answer_due[ANSWER_DELAY-1]) begin
-        if (!seq_valid) begin
-          fail("sequence grant without answer");
-        end else if (seq_expected[seq_answer_engine[ANSWER_DELAY-1]].size() == 0) begin
-          fail("sequence answer with nothing expected");
-        end else begin
-          logic [39:0] expected;
-          expected = seq_expected[seq_answer_engine[ANSWER_DELAY-1]].pop_front();
-          if (seq_data !== expected) begin
-            fail($sformatf("engine %0d sequence %h, expected %h", seq_answer_engine[ANSWER_DELAY-1], seq_data, expected));
+      // The pins show reset values only from the second edge of a reset, so
+      // the first edge after a one-cycle reset is not sampled.
+      if (settling) begin
+        settling = 1'b0;
+      end else begin
+
+        // Answers to the grants of three edges ago
+        if (seq_answer_due[ANSWER_DELAY-1]) begin
+          if (!seq_valid) begin
+            fail("sequence grant without answer");
+          end else if (seq_expected[seq_answer_engine[ANSWER_DELAY-1]].size() == 0) begin
+            fail("sequence answer with nothing expected");
+          end else begin
+            logic [39:0] expected;
+            expected = seq_expected[seq_answer_engine[ANSWER_DELAY-1]].pop_front();
+            if (seq_data !== expected) begin
+              fail($sformatf("engine %0d sequence %h, expected %h", seq_answer_engine[ANSWER_DELAY-1], seq_data, expected));
+            end
+            matched++;
           end
-          matched++;
+        end else if (seq_valid || seq_data !== '0) begin
+          fail("sequence answer without grant");
         end
-      end else if (seq_valid || seq_data !== '0) begin
-        fail("sequence answer without grant");
-      end
 
-      if (didx_answer_due[ANSWER_DELAY-1]) begin
-        int engine;
-        engine = int'(didx_answer_engine[ANSWER_DELAY-1]);
-        if (!didx_valid) begin
-          fail("index grant without answer");
-        end else if (didx_expected[engine].size() == 0 || didx_error_seen[engine].size() == 0) begin
-          fail("index answer with nothing expected");
-        end else begin
-          rank_t expected;
-          logic  flagged;
-          expected = didx_expected[engine].pop_front();
-          flagged  = didx_error_seen[engine].pop_front();
-          if (didx_data !== expected.index || flagged !== expected.error) begin
-            fail($sformatf("engine %0d index %h error %0b, expected %h error %0b",
-                           engine, didx_data, flagged, expected.index, expected.error));
+        if (didx_answer_due[ANSWER_DELAY-1]) begin
+          int engine;
+          engine = int'(didx_answer_engine[ANSWER_DELAY-1]);
+          if (!didx_valid) begin
+            fail("index grant without answer");
+          end else if (didx_expected[engine].size() == 0 || didx_error_seen[engine].size() == 0) begin
+            fail("index answer with nothing expected");
+          end else begin
+            rank_t expected;
+            logic  flagged;
+            expected = didx_expected[engine].pop_front();
+            flagged  = didx_error_seen[engine].pop_front();
+            if (didx_data !== expected.index || flagged !== expected.error) begin
+              fail($sformatf("engine %0d index %h error %0b, expected %h error %0b",
+                             engine, didx_data, flagged, expected.index, expected.error));
+            end
+            dematched++;
+            ranked_in_error += int'(expected.error);
           end
-          dematched++;
-          ranked_in_error += int'(expected.error);
+        end else if (didx_valid || didx_data !== '0) begin
+          fail("index answer without grant");
         end
-      end else if (didx_valid || didx_data !== '0) begin
-        fail("index answer without grant");
-      end
 
-      if (scan_out !== 2'b00) begin
-        fail("scan_out not tied low");
-      end
+        if (scan_out !== 2'b00) begin
+          fail("scan_out not tied low");
+        end
 
-      // Error flags belong to the index whose write pointer step follows
-      for (int engine = 0; engine < P; engine++) begin
-        logic [2:0] step;
-        step = didx_wptr[3*engine +: 3] - didx_wptr_last[engine];
-        if (step == 3'd1) begin
-          didx_error_seen[engine].push_back(error_last[engine]);
-          didx_write_cycle[engine].push_back(cycle);
-        end else if (step != 3'd0) begin
-          fail("index write pointer jumped");
+        // Error flags belong to the index whose write pointer step follows
+        for (int engine = 0; engine < P; engine++) begin
+          logic [2:0] step;
+          step = didx_wptr[3*engine +: 3] - didx_wptr_last[engine];
+          if (step == 3'd1) begin
+            didx_error_seen[engine].push_back(error_last[engine]);
+            didx_write_cycle[engine].push_back(cycle);
+          end else if (step != 3'd0) begin
+            fail("index write pointer jumped");
+          end
+          if (error_last[engine] && step != 3'd1) begin
+            fail("error pulse without index");
+          end
+          if (seq_wptr[3*engine +: 3] != seq_wptr_copy[engine]) begin
+            seq_write_cycle[engine].push_back(cycle);
+          end
+          didx_wptr_last[engine] = didx_wptr[3*engine +: 3];
         end
-        if (error_last[engine] && step != 3'd1) begin
-          fail("error pulse without index");
-        end
-        if (seq_wptr[3*engine +: 3] != seq_wptr_copy[engine]) begin
-          seq_write_cycle[engine].push_back(cycle);
-        end
-        didx_wptr_last[engine] = didx_wptr[3*engine +: 3];
-      end
-      error_last = stat_error;
+        error_last = stat_error;
 
-      // Pointer copies through one spine register
-      for (int engine = 0; engine < P; engine++) begin
-        idx_rptr_copy[engine]  = idx_rptr[3*engine +: 3];
-        seq_wptr_copy[engine]  = seq_wptr[3*engine +: 3];
-        dseq_rptr_copy[engine] = dseq_rptr[3*engine +: 3];
-        didx_wptr_copy[engine] = didx_wptr[3*engine +: 3];
+        // Pointer copies through one spine register
+        for (int engine = 0; engine < P; engine++) begin
+          idx_rptr_copy[engine]  = idx_rptr[3*engine +: 3];
+          seq_wptr_copy[engine]  = seq_wptr[3*engine +: 3];
+          dseq_rptr_copy[engine] = dseq_rptr[3*engine +: 3];
+          didx_wptr_copy[engine] = didx_wptr[3*engine +: 3];
+        end
       end
 
       seq_answer_due     = {seq_answer_due[ANSWER_DELAY-2:0], 1'b0};
@@ -342,7 +352,7 @@ module dm_partition_tb #(
       idx_valid <= 1'b0;
       if (forced_idx_writes > 0) begin
         idx_valid  <= 1'b1;
-        idx_engine <= 1'b0;
+        idx_engine <= 1'(forced_engine);
         idx_data   <= 30'h2AAA_AAAA;
         forced_idx_writes--;
       end else if (feeding && permitted(write_gap_percent)) begin
@@ -368,7 +378,7 @@ module dm_partition_tb #(
       dseq_valid <= 1'b0;
       if (forced_dseq_writes > 0) begin
         dseq_valid  <= 1'b1;
-        dseq_engine <= 1'b0;
+        dseq_engine <= 1'(forced_engine);
         dseq_data   <= 40'h55_5555_5555;
         forced_dseq_writes--;
       end else if (feeding && permitted(write_gap_percent)) begin
@@ -673,29 +683,32 @@ module dm_partition_tb #(
     check_busy_window(1'b0);
     check_busy_window(1'b1);
 
-    // Full queues drop writes: hold the grants until engine 0 stops, then
+    // Full queues drop writes: hold the grants until the engine stops, then
     // force two more writes into each of its full input queues
-    granting = 1'b0;
-    for (int item = 0; item < 12; item++) begin
-      idx_pending[0].push_back(30'($urandom));
-      dseq_pending[0].push_back(expected_sequence(30'($urandom)));
-    end
-    wait_cycles(600);
-    if (idx_pending[0].size() != 4 || 3'(idx_wptr[0] - idx_rptr[2:0]) != 3'd4) begin
-      fail($sformatf("matcher 0 did not stop with full queues (%0d left)", idx_pending[0].size()));
-    end
-    if (dseq_pending[0].size() != 4 || 3'(dseq_wptr[0] - dseq_rptr[2:0]) != 3'd4) begin
-      fail($sformatf("dematcher 0 did not stop with full queues (%0d left)", dseq_pending[0].size()));
-    end
-    feeding            = 1'b0;
-    forced_idx_writes  = 2;
-    forced_dseq_writes = 2;
-    wait_cycles(20);
-    feeding  = 1'b1;
-    granting = 1'b1;
-    drain(4000);
-    if (idx_rptr[2:0] !== idx_wptr[0] || dseq_rptr[2:0] !== dseq_wptr[0]) begin
-      fail("dropped writes reached a queue");
+    for (int engine = 0; engine < P; engine++) begin
+      granting = 1'b0;
+      for (int item = 0; item < 12; item++) begin
+        idx_pending[engine].push_back(30'($urandom));
+        dseq_pending[engine].push_back(expected_sequence(30'($urandom)));
+      end
+      wait_cycles(600);
+      if (idx_pending[engine].size() != 4 || 3'(idx_wptr[engine] - idx_rptr[3*engine +: 3]) != 3'd4) begin
+        fail($sformatf("matcher %0d did not stop with full queues", engine));
+      end
+      if (dseq_pending[engine].size() != 4 || 3'(dseq_wptr[engine] - dseq_rptr[3*engine +: 3]) != 3'd4) begin
+        fail($sformatf("dematcher %0d did not stop with full queues", engine));
+      end
+      feeding            = 1'b0;
+      forced_engine      = engine;
+      forced_idx_writes  = 2;
+      forced_dseq_writes = 2;
+      wait_cycles(20);
+      feeding  = 1'b1;
+      granting = 1'b1;
+      drain(4000);
+      if (idx_rptr[3*engine +: 3] !== idx_wptr[engine] || dseq_rptr[3*engine +: 3] !== dseq_wptr[engine]) begin
+        fail("dropped writes reached a queue");
+      end
     end
 
     // A row rewritten just before the engines start is the one they read
@@ -723,9 +736,9 @@ module dm_partition_tb #(
     feeding  = 1'b1;
     granting = 1'b1;
 
-    // Resets at many offsets into a sequence. In every other one the
-    // answers pile up and a grant meets the reset, and in most of them the
-    // pins carry requests all through the reset.
+    // Resets of one to four cycles at many offsets into a sequence. In every
+    // other one the answers pile up and a grant meets the reset, and in most
+    // of them the pins carry requests all through the reset.
     for (int offset = 0; offset < 44; offset += 3) begin
       int start;
       seq_write_cycle[0].delete();
@@ -740,12 +753,12 @@ module dm_partition_tb #(
       @(negedge clk);
       rst_n       = 1'b0;
       spine_reset = 1'b1;
-      wait_cycles(2);
-      check_idle_outputs("in reset");
-      wait_cycles(offset % 4);
+      wait_cycles(1 + offset % 4);
       rst_n       = 1'b1;
       spine_reset = 1'b0;
       granting    = 1'b1;
+      @(negedge clk);
+      check_idle_outputs("after reset");
 
       // First requests at the edge after the one that samples rst_n high
       queue_indices(4);
