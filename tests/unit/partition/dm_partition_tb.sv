@@ -11,10 +11,15 @@ module dm_partition_tb #(
 
   import dm_model_pkg::*;
 
-  localparam int P             = ENGINE_PAIRS;
-  localparam int ENGINES       = 2;
-  localparam int ANSWER_DELAY  = 3;
-  localparam int WATCHDOG      = 400000;
+  localparam int P               = ENGINE_PAIRS;
+  localparam int ENGINES         = 2;
+  localparam int ANSWER_DELAY    = 3;
+  localparam int WATCHDOG        = 400000;
+
+  // From the edge that drives a request to the edge whose write pointer
+  // output shows the answer, for an idle engine
+  localparam int MATCH_LATENCY   = 44;
+  localparam int DEMATCH_LATENCY = 26;
 
   // --------------------------------------------------------------------------
   // Pins
@@ -367,7 +372,7 @@ module dm_partition_tb #(
             idx_data   <= index;
             idx_wptr[engine]++;
             seq_expected[engine].push_back(expected_sequence(index));
-            idx_turn       = engine + 1;
+            idx_turn   = engine + 1;
             last_write = cycle;
             break;
           end
@@ -404,7 +409,7 @@ module dm_partition_tb #(
       seq_grant <= 1'b0;
       if (raw_grants > 0) begin
         seq_grant        <= 1'b1;
-        seq_grant_engine <= 1'b0;
+        seq_grant_engine <= 1'(raw_grants % P);
       end else if (granting && permitted(grant_gap_percent)) begin
         for (int turn = 0; turn < P; turn++) begin
           int engine;
@@ -415,7 +420,7 @@ module dm_partition_tb #(
             seq_rptr[engine]++;
             seq_answer_due[0]    = 1'b1;
             seq_answer_engine[0] = 1'(engine);
-            seq_turn       = engine + 1;
+            seq_turn   = engine + 1;
             last_grant = cycle;
             break;
           end
@@ -426,7 +431,7 @@ module dm_partition_tb #(
       didx_grant <= 1'b0;
       if (raw_grants > 0) begin
         didx_grant        <= 1'b1;
-        didx_grant_engine <= 1'(P - 1);
+        didx_grant_engine <= 1'((raw_grants + 1) % P);
         raw_grants--;
       end else if (granting && permitted(grant_gap_percent)) begin
         for (int turn = 0; turn < P; turn++) begin
@@ -475,9 +480,16 @@ module dm_partition_tb #(
     spine_reset = 1'b0;
   endtask
 
+  // Rows go in a random order, so a row written to a wrong bank is not
+  // hidden by a later write of the right one.
   task automatic load_table();
+    int order [TABLE_DEPTH];
     for (int address = 0; address < TABLE_DEPTH; address++) begin
-      tbl_pending.push_back({10'(address), rows[address][62:0]});
+      order[address] = address;
+    end
+    order.shuffle();
+    for (int position = 0; position < TABLE_DEPTH; position++) begin
+      tbl_pending.push_back({10'(order[position]), rows[order[position]][62:0]});
     end
     while (tbl_pending.size() > 0) begin
       @(negedge clk);
@@ -569,8 +581,8 @@ module dm_partition_tb #(
     int         mark;
     logic [2:0] seq_start;
     logic [2:0] didx_start;
-    granting       = 1'b0;
-    feeding        = 1'b1;
+    granting   = 1'b0;
+    feeding    = 1'b1;
     last_write = -1;
     last_grant = -1;
     if (dematch) begin
@@ -587,6 +599,9 @@ module dm_partition_tb #(
     while (seq_wptr[2:0] == seq_start && didx_wptr[2:0] == didx_start) begin
       @(negedge clk);
       if (stat_busy !== 1'b1) fail("busy dropped while an engine runs");
+    end
+    if (cycle - mark != (dematch ? DEMATCH_LATENCY : MATCH_LATENCY)) begin
+      fail($sformatf("answer of an idle engine after %0d cycles", cycle - mark));
     end
     wait_cycles(10);
     if (stat_busy !== 1'b1) fail("busy dropped while an answer waits");
@@ -673,8 +688,8 @@ module dm_partition_tb #(
     check_idle_outputs("after the table load");
 
     // Grants to empty queues answer 0 and move no pointer
-    raw_grants = 1;
-    wait_cycles(5);
+    raw_grants = 2 * P;
+    wait_cycles(4 + 2 * P);
     check_idle_outputs("after grants to empty queues");
 
     // Busy rises at the fourth edge after a write and falls at the fourth
