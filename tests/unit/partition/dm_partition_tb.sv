@@ -560,6 +560,14 @@ module dm_partition_tb #(
     if (stat_busy !== 1'b0) begin
       fail("busy after drain");
     end
+
+    // Once idle, every pointer output equals the spine's own pointer
+    for (int engine = 0; engine < P; engine++) begin
+      if (idx_rptr[3*engine +: 3] !== idx_wptr[engine] || seq_wptr[3*engine +: 3] !== seq_rptr[engine]
+          || dseq_rptr[3*engine +: 3] !== dseq_wptr[engine] || didx_wptr[3*engine +: 3] !== didx_rptr[engine]) begin
+        fail($sformatf("engine %0d pointer outputs differ from the spine after drain", engine));
+      end
+    end
   endtask
 
   task automatic check_idle_outputs(string when);
@@ -626,14 +634,16 @@ module dm_partition_tb #(
     grant_gap_percent = 40;
     feeding           = 1'b1;
     granting          = 1'b1;
-    queue_indices(120);
-    queue_sequences(120, 10, 10);
+
+    // Odd counts per engine let the pointer check after drain see bit 0 set
+    queue_indices(122);
+    queue_sequences(122, 10, 10);
     drain(40000);
 
     // Long grant stalls fill the output queues and hold the engines
     grant_gap_percent = 95;
-    queue_indices(60);
-    queue_sequences(60, 10, 10);
+    queue_indices(61);
+    queue_sequences(61, 10, 10);
     drain(80000);
   endtask
 
