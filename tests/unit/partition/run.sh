@@ -7,7 +7,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=${BUILD_DIR:-$root/build/rtl_part/unit}
+work=${BUILD_DIR:-$root/build/unit/partition}
 here=tests/unit/partition
 
 sources=(
@@ -26,7 +26,7 @@ sources=(
 )
 
 # ----------------------------------------------------------------------------
-# Runs per build: plusargs of each
+# Runs of each build
 # ----------------------------------------------------------------------------
 
 runs_two=(
