@@ -7,7 +7,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all help model-check model-check-bad bench unit transit ci ci-own signoff
+.PHONY: all help model-check model-check-bad bench unit transit transit-self-test ci signoff
 
 all: signoff
 
@@ -32,6 +32,16 @@ bench:
 
 unit:
 	tests/unit/partition/run.sh
+
+# ----------------------------------------------------------------------------
+# Own structural checks
+# ----------------------------------------------------------------------------
+
+transit:
+	python3 scripts/transit.py
+
+transit-self-test:
+	python3 scripts/transit.py --self-test
 
 # ----------------------------------------------------------------------------
 # Physical flow
