@@ -585,7 +585,7 @@ module dm_partition_tb #(
     end
   endtask
 
-  task automatic check_busy_window(bit dematch);
+  task automatic check_busy_window(bit dematch, int engine);
     int         mark;
     logic [2:0] seq_start;
     logic [2:0] didx_start;
@@ -594,17 +594,17 @@ module dm_partition_tb #(
     last_write = -1;
     last_grant = -1;
     if (dematch) begin
-      queue_sequences(1, 0, 0);
+      dseq_pending[engine].push_back(expected_sequence(30'($urandom)));
     end else begin
-      queue_indices(1);
+      idx_pending[engine].push_back(30'($urandom));
     end
-    seq_start  = seq_wptr[2:0];
-    didx_start = didx_wptr[2:0];
+    seq_start  = seq_wptr[3*engine +: 3];
+    didx_start = didx_wptr[3*engine +: 3];
     wait (last_write >= 0);
     mark = last_write;
     wait_after_edge(mark + 2);
     if (stat_busy !== 1'b0) fail("busy before the request arrived");
-    while (seq_wptr[2:0] == seq_start && didx_wptr[2:0] == didx_start) begin
+    while (seq_wptr[3*engine +: 3] == seq_start && didx_wptr[3*engine +: 3] == didx_start) begin
       @(negedge clk);
       if (stat_busy !== 1'b1) fail("busy dropped while an engine runs");
     end
@@ -668,14 +668,15 @@ module dm_partition_tb #(
     first_cycle = cycle;
     drain(40000);
 
-    // Once running, every engine finishes one sequence per 20 cycles
+    // From its first sequence on, every engine finishes one sequence per 20
+    // cycles, and each matcher slot restarts at once
     for (int engine = 0; engine < P; engine++) begin
-      for (int item = 4; item + 2 < seq_write_cycle[engine].size(); item++) begin
+      for (int item = 0; item + 2 < seq_write_cycle[engine].size(); item++) begin
         if (seq_write_cycle[engine][item + 2] - seq_write_cycle[engine][item] != 40) begin
           fail($sformatf("matcher %0d bubble before sequence %0d", engine, item + 2));
         end
       end
-      for (int item = 4; item + 1 < didx_write_cycle[engine].size(); item++) begin
+      for (int item = 0; item + 1 < didx_write_cycle[engine].size(); item++) begin
         if (didx_write_cycle[engine][item + 1] - didx_write_cycle[engine][item] != 20) begin
           fail($sformatf("dematcher %0d bubble before index %0d", engine, item + 1));
         end
@@ -705,8 +706,10 @@ module dm_partition_tb #(
     // Busy rises at the fourth edge after a write and falls at the fourth
     // edge after the grant that empties the last queue. In between it holds
     // while the entry is only inside an engine.
-    check_busy_window(1'b0);
-    check_busy_window(1'b1);
+    for (int engine = 0; engine < P; engine++) begin
+      check_busy_window(1'b0, engine);
+      check_busy_window(1'b1, engine);
+    end
 
     // Full queues drop writes: hold the grants until the engine stops, then
     // force two more writes into each of its full input queues
@@ -832,11 +835,24 @@ module dm_partition_tb #(
   endtask
 
   task automatic run_errors();
+    logic [39:0] amplitudes;
+    int          position;
     set_composition(8, 6, 4, 2);
     load_table();
     feeding  = 1'b1;
     granting = 1'b1;
     queue_sequences(150, 40, 40);
+
+    // One amplitude changed to each other level, so that exactly one level
+    // exceeds its count
+    for (int item = 0; item < 48; item++) begin
+      amplitudes = expected_sequence(30'($urandom));
+      do begin
+        position = $urandom_range(SEQUENCE_LENGTH - 1);
+      end while (amplitudes[2*position +: 2] != 2'(item % 4));
+      amplitudes[2*position +: 2] = 2'(item % 4 + 1 + (item / 4) % 3);
+      dseq_pending[item % P].push_back(amplitudes);
+    end
     queue_indices(10);
     drain(20000);
     if (ranked_in_error == 0) begin
