@@ -69,7 +69,7 @@ def read_design(rtl_root, work):
     commands = [f"read_liberty -lib {library}" for library in kit_libraries()]
     boxes = " ".join(f"--blackboxed-module {name}" for name in BLACK_BOXES)
     commands += [
-        f"read_slang --top {TOP} {boxes} " + " ".join(sources),
+        f"read_slang --ignore-assertions --top {TOP} {boxes} " + " ".join(sources),
         f"hierarchy -top {TOP}",
         "proc",
         "flatten",

@@ -292,4 +292,11 @@ module dm_axi_regs (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  one_write_open : assert property (@(posedge axi_clk) disable iff (!reset_n)
+                                    !(response_valid & table_request));
+
 endmodule

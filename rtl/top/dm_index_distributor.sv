@@ -100,4 +100,13 @@ module dm_index_distributor (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  for (genvar channel = 0; channel < 16; channel++) begin : g_check
+    occupancy_in_range : assert property (@(posedge clk) disable iff (!reset_n)
+                                          3'(write_pointer[channel] - read_pointer[channel]) <= 3'd4);
+  end
+
 endmodule

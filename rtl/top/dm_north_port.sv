@@ -155,4 +155,11 @@ module dm_north_port (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  taken_while_active : assert property (@(posedge clk) disable iff (!reset_n)
+                                        !in_taken || active);
+
 endmodule

@@ -161,4 +161,18 @@ module dm_sequence_gatherer (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  for (genvar channel = 0; channel < 16; channel++) begin : g_check
+    occupancy_in_range : assert property (@(posedge clk) disable iff (!reset_n)
+                                          3'(write_pointer[channel] - read_pointer[channel]) <= 3'd4);
+  end
+
+  answer_after_grant : assert property (@(posedge clk) disable iff (!reset_n)
+                                        !answer_valid || $past(seq_grant != 8'd0, 4));
+  landing_has_room   : assert property (@(posedge clk) disable iff (!reset_n)
+                                        !answer_valid || (landed != LANDING_ENTRIES));
+
 endmodule
