@@ -30,3 +30,15 @@ sdc  = ["flow/partition/dm_partition.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/partition/dm_partition_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The partition's own bench reaches its boundary directly, so pointer and
+# grant corner cases count for coverage and mutants as well as the top's.
+[[extra_bench]]
+top      = "dm_partition_tb"
+files    = ["model/dm_model_pkg.sv", "tests/unit/partition/dm_partition_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=workload +seed=3", "+test=boundary +seed=4",
+            "+test=reset +seed=5", "+test=compositions +seed=6", "+test=errors +seed=7", "+test=tables +seed=8"]
