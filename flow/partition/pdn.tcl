@@ -1,0 +1,37 @@
+# ==============================================================================
+# pdn.tcl : partition power grid, M1 to M6
+# ==============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Rails and straps
+# ------------------------------------------------------------------------------
+
+# The M6 straps are the supply pins of the block, where the top level lands
+# its M7 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ------------------------------------------------------------------------------
+# SRAM
+# ------------------------------------------------------------------------------
+
+# The SRAM supply pins are M4 bars across the macro, so the M5 straps that
+# pass over it land on them directly.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+
+add_pdn_connect -grid sram -layers {M4 M5}
