@@ -56,7 +56,6 @@ Ports                                         Edge   Clock        Mode       Inp
 ``amp_in_*``, ``amp_out_*``                   south  ``clk``      ``func``   560 ps     560 ps
 ``s_axi_*``                                   east   ``axi_clk``  ``func``   1.25 ns    1.25 ns
 ``axi_clk_en``                                west   ``clk``      ``func``   500 ps
-``scan_en``, ``test_mode``                    west                ``func``   static     
 every port but ``clk`` and the resets         any    ``clk``      ``shift``  5 ns       5 ns
 ============================================  =====  ===========  =========  =========  ==========
 
@@ -68,7 +67,8 @@ against ``clk`` because it sets the phase of ``axi_clk`` in every cycle, and
 its path inside the block is checked as a clock-gating setup and hold check at
 both corners.
 
-``core_rst_n`` and ``axi_rst_n`` are asynchronous and may change at any time.
+``scan_en`` and ``test_mode`` are held at 0 in ``func``. ``core_rst_n`` and
+``axi_rst_n`` are asynchronous and may change at any time.
 
 4 Resets
 ========
@@ -148,9 +148,10 @@ below, with the register offsets of the interface specification, Section 4.
 3. For every row address from 0 to 1,023, write TABLE_DATA_LO, then
    TABLE_DATA_HI, then the address to TABLE_WRITE, and wait for the write
    response. Rows at and beyond the number of states are written with 0.
-4. If a response is SLVERR, write that row again once the cause has cleared.
+4. If a response is SLVERR, for example after a core reset during the write,
+   check step 1 again and write that row again.
 5. Set CTRL.ENABLE.
 
 One write to TABLE_WRITE reaches all 32 table copies, so step 3 is made once
-for the block. The table must be loaded again after a change of composition,
-but not after a reset, since the macros keep their contents.
+for the block. The table must be loaded after power-up and after a change of
+composition, but not after a reset, since the macros keep their contents.
