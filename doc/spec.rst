@@ -595,16 +595,23 @@ Transit is counted from the cycle in which the last bit of an index or
 sequence is in the port register, or the whole index or sequence is in the
 partition output register. Each gearbox forms its output from its residue
 and the incoming word in one register stage. The limit of the specification
-is 5 cycles, and every path takes 3, as the following table shows.
+is 5 cycles. The following table gives the register stages of each path as
+the transit check (``scripts/transit.py``) counts them on the RTL, for a bit
+that passes straight through and for one that waits in a gearbox residue for
+the next word.
 
-=============================================================  ======
-Path                                                           Cycles
-=============================================================  ======
-North port register, gearbox, hub, partition input register    3
-Partition output register, hub, gatherer, south port register  3
-South port register, gearbox, hub, partition input register    3
-Partition output register, hub, gatherer, north port register  3
-=============================================================  ======
+==============================================================  ======  =======
+Path                                                            Direct  Residue
+==============================================================  ======  =======
+North port register, gearbox, hub, partition input register     3       4
+Partition output register, hub, gatherer, south port register   3       4
+South port register, gearbox, hub, partition input register     3       4
+Partition output register, hub, gatherer, north port register   3       4
+==============================================================  ======  =======
+
+The transit check traces every data bit of the four streams to each of the
+eight partitions and reports ``FIGURE transit_cycles 4``, which is within the
+limit with one cycle to spare.
 
 Every engine moves one amplitude per cycle, so 16 engines at 800 MHz carry
 12.8 G amplitudes/s in each direction. The four ports are balanced at that
