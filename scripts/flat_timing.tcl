@@ -171,6 +171,7 @@ foreach check $checks {
 # and the partition output registers reach the hub through the output pins.
 # Clock and scan pins are left out.
 set excluded {clk scan_en test_mode scan_in* scan_out*}
+set crossing [dict create]
 puts ""
 puts [format "%-12s %-6s %18s %18s" instance check "hub to part (ps)" "part to hub (ps)"]
 foreach instance $partitions {
@@ -199,7 +200,7 @@ foreach instance $partitions {
       }
       set slack [get_property [lindex $paths 0] slack]
       lappend row [format %.1f $slack]
-      dict lappend crossing $check $direction [list $slack $name]
+      dict lappend crossing "$check $direction" [list $slack $name]
     }
     puts [format "%-12s %-6s %18s %18s" $name $check {*}$row]
   }
@@ -207,8 +208,8 @@ foreach instance $partitions {
 
 foreach check $checks {
   foreach direction {input output} label {"hub to partition inputs" "partition outputs to hub"} {
-    if {![dict exists $crossing $check $direction]} continue
-    set slacks   [lsort -real -index 0 [dict get $crossing $check $direction]]
+    if {![dict exists $crossing "$check $direction"]} continue
+    set slacks   [lsort -real -index 0 [dict get $crossing "$check $direction"]]
     set negative [llength [lsearch -all -inline -regexp $slacks {^-}]]
     lassign [lindex $slacks 0] slack name
     if {$slack < 0} {
