@@ -14,9 +14,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Every finding comes with the case that
 fails, its severity, the fix now in the specification and the run or check
 that covers it. Runs named ``test=...`` are runs of the top-level testbench,
-and ``sdc``, ``slack``, ``clocks``, ``crossings``, ``power`` and ``ir`` are
-checks of the sign-off command. The findings are listed in the following
-table.
+``make`` targets are the project's own checks, and ``sdc``, ``slack``,
+``clocks``, ``crossings``, ``power`` and ``ir`` are checks of the sign-off
+command. The findings are listed in the following table.
 
 ====  ========================================  ========  ============================================  ==============================
 ID    Failing case                              Severity  Fix                                           Covered by
@@ -28,8 +28,8 @@ R1    The AXI clock came from a divider inside  serious   The AXI clock gate tak
       edge and fail setup, and the outputs                                                              ``slack``
       lose their 1.25 ns.
 R2    Both resets asserted stopped the          serious   No divider flop. ``axi_clk`` runs whenever    ``test=joint_reset`` from a
-      divider. The AXI registers saw no edge,             ``clk`` runs and ``axi_clk_en`` toggles,      random state, four-state reset
-      ``s_axi_awready`` kept its power-up                 resets included.                              simulation
+      divider. The AXI registers saw no edge,             ``clk`` runs and ``axi_clk_en`` toggles,      random state,
+      ``s_axi_awready`` kept its power-up                 resets included.                              ``make reset-xcheck``
       value, and the AXI synchronizer was not
       clocked.
 R3    The spine left reset two edges before     serious   Every core register leaves reset on the same  ``test=core_reset`` at the
@@ -59,21 +59,21 @@ R7    A core reset 1.5 cycles after a table     moderate  The response waits unt
       write was accepted cleared the hub                  every partition's input register, and a       reset in each cycle of a table
       register. No copy was written, and the              write cut short by a core reset gets SLVERR.  write
       response was OKAY.
-R8    ``scan_en`` passed a partition boundary   moderate  ``clk``, ``scan_en``, ``test_mode``,          Scan shift simulation through
+R8    ``scan_en`` passed a partition boundary   moderate  ``clk``, ``scan_en``, ``test_mode``,          ``make scan-shift``, through
       register, so partition flops shifted one            ``scan_in`` and ``scan_out`` pass no          every chain
       edge late and captured once more.                   boundary register.
 R9    A sequence with nine 0s walked from row   moderate  Every load writes all 1,024 rows, zeros       ``test=invalid`` with every
       104 to row 1023, which was never                    beyond the last state, and the dematcher      kind of composition error
       written, so its index was undefined.                counts the remaining amplitudes of each
                                                           level.
-R10   One hub register feeds partitions 10 um   moderate  Minimum delays in the partition budgets, hub  Flat hold at FF over all eight
-      to 260 um away. A near one got its data             and partition registers balanced within 30    instances, ``clocks``
-      33 ps after the hub clock at FF, while              ps at both corners, and 5 ps of partition
+R10   One hub register feeds partitions 10 um   moderate  Minimum delays in the partition budgets, hub  ``make flat-timing``, hold at
+      to 260 um away. A near one got its data             and partition registers balanced within 30    FF over all eight instances,
+      33 ps after the hub clock at FF, while              ps at both corners, and 5 ps of partition     ``clocks``
       the stock tree clocked it up to 85 ps               hold margin.
       late, so hold failed by about 65 ps on
       about 240 inputs.
-R11   Index 1 takes two bits of word 0 and 28   moderate  Transit counts from the cycle in which the    Transit script on the
-      of word 1. Counted from word 0, and with            last bit is in the port register, and each    synthesized netlist
+R11   Index 1 takes two bits of word 0 and 28   moderate  Transit counts from the cycle in which the    ``make transit``
+      of word 1. Counted from word 0, and with            last bit is in the port register, and each
       an extra gearbox stage, it took 4                   gearbox forms its output in one stage, so
       cycles, and 6 with two throttled cycles             transit is 3 cycles.
       of ``pl_in``.
