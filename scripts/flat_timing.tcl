@@ -89,6 +89,10 @@ if {$extracted} {
 # Constraints
 # ------------------------------------------------------------------------------
 
+# Port delays then refer to the mean clock arrival at the registers, as in
+# sign-off. Without a port register's latency they would count from the
+# clock port instead.
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 

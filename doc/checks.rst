@@ -1,0 +1,283 @@
+..
+   ============================================================================
+   checks.rst  Own sign-off scripts of Chubut-DM
+   ============================================================================
+
+================================
+Chubut-DM Own Sign-off Checks
+================================
+
+1 Design
+========
+
+Chubut-DM is signed off by the sign-off command at each level and by five
+scripts of the project, which measure what the command does not: the control
+outputs around every reset in a four-state simulation, the SLVT share, the
+slew on the clock tree at both corners, timing across both levels with every
+partition copy, and the scan chains. Each script reads the databases or
+netlists that the flow leaves, prints one result line with its figure
+(``FIGURE name value``) and exits with a non-zero status when it fails. A
+script that cannot run, because a file is missing, a tool stops or its output
+cannot be read, fails in the same way and prints ``did not run``.
+
+The scripts are listed in the following table. Their make targets are in
+``scripts/Makefile.checks``.
+
+===============  ============================  ==========================  ===============
+Check            Script                        Target                      Tool
+===============  ============================  ==========================  ===============
+Reset            ``reset_xcheck.sh`` with      ``reset-xcheck``,           Icarus Verilog
+                 ``reset_xcheck_tb.sv``        ``reset-xcheck-netlist``
+SLVT share       ``slvt_share.tcl``            ``slvt-share``              OpenROAD
+Clock slew       ``clock_slew.tcl``            ``clock-slew``              OpenROAD
+Flat timing      ``flat_timing.tcl``           ``flat-timing``             OpenSTA
+Scan shift       ``scan_shift.py``             ``scan-shift``              Python, Icarus
+===============  ============================  ==========================  ===============
+
+``make checks`` runs every check on the final databases (``6_final.odb`` and
+``6_final.spef`` of both levels). ``make checks CHECKS_STAGE=3_place`` runs
+the same scripts on the placed databases, whose figures are not sign-off
+figures. Netlists are written from the same databases by OpenROAD, without
+fill, decap and tap cells, into ``build/checks/netlists``. ``make checks-bad``
+runs each check on its bad input (Section 7).
+
+2 Four-state reset check
+========================
+
+2.1 Method
+----------
+
+The testbench drives ``chubut_dm`` through its ports only, so the same bench
+runs on the RTL of ``rtl/files.f`` and on the final netlists of both levels.
+On the RTL it uses the SRAM model and a latch model of the clock gate cell
+``ICGx1_ASAP7_75t_L`` from ``tb/models``. On the netlists it uses the kit's
+cell models where they lie in the flow's platform folder. The kit has models
+of RVT cells only, so the simulated copy of each netlist has its LVT and SLVT
+cell names changed to the RVT names, which have the same functions. Every
+register and memory word starts at X.
+
+``clk`` runs at 1.25 ns and ``axi_clk_en`` toggles a quarter period after
+every ``clk`` edge, so ``axi_clk`` rises on every other edge. Every valid
+input is 0, every ready input is 1, data and addresses are 0, and
+``scan_en`` and ``test_mode`` are 0. The resets are applied in the order of
+the following table, each at the minimum length of the interface
+specification, Section 5.2, with 40 ``clk`` cycles between them.
+
+=====================  ==============  ==============================
+Phase                  ``core_rst_n``  ``axi_rst_n``
+=====================  ==============  ==============================
+Power-up               2 ``clk``       4 ``clk`` (2 ``axi_clk``)
+Core reset alone       2 ``clk``       released
+AXI reset alone        released        4 ``clk`` (2 ``axi_clk``)
+Both resets            2 ``clk``       4 ``clk`` (2 ``axi_clk``)
+=====================  ==============  ==============================
+
+Power-up takes both resets, because a domain that has never been reset holds
+X, and the core domain reads the register file's ENABLE. Four runs place the
+assertion 400 ps or 1,100 ps after a ``clk`` edge, and before an ``axi_clk``
+edge or before a ``clk`` edge without one.
+
+2.2 Checked outputs
+-------------------
+
+The outputs are sampled at every falling edge of ``clk``. From the first edge
+of a domain's own clock at which its reset port is low, every output of that
+domain must be 0 or 1 until the end of the run. Its gated outputs must read 0
+from that edge until the gates may open, which is the fifth ``clk`` edge
+(core) or the fourth ``axi_clk`` edge (AXI) after the release: two edges of
+the synchronizer, then the edges of the interface specification, Section 5.2.
+The outputs are listed in the following table.
+
+==========  ===================================================================  ==================
+Domain      Outputs that must be known                                           Read 0 while gated
+==========  ===================================================================  ==================
+Core        ``pl_in_ready``, ``pl_out_valid``, ``amp_out_valid``,                all but
+            ``amp_in_ready``, ``scan_out[15:0]``                                 ``scan_out``
+AXI         ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,               all but
+            ``s_axi_bresp``, ``s_axi_arready``, ``s_axi_rvalid``,                ``s_axi_bresp``,
+            ``s_axi_rresp``                                                      ``s_axi_rresp``
+==========  ===================================================================  ==================
+
+A run fails on any unknown or ungated sample, on any error or assertion
+message of the design or the simulator, and when it ends without its result
+line. The script prints each failing output with its count and first
+failure, and ``FIGURE reset_xcheck_failures`` is the number of failing
+samples over the four runs.
+
+3 SLVT share
+============
+
+The script reads the partition and top databases of any stage and counts the
+cells whose master name ends in ``_SL`` among the standard cells of each.
+Fill (``FILLER*``), decap (``DECAP*``) and tap (``TAPCELL*``) cells are left
+out, and so are the SRAM macros and the partition copies at the top. Tie cells
+are counted. The whole design is the top plus the partition once for every
+copy that the top database holds.
+
+The limit is the specification's SLVT share of 32% of cells, applied to each
+level and to the whole design. The check fails above it, and when either
+database is missing, since the whole design then has no figure.
+``FIGURE slvt_share_pct`` is the whole-design share, and each level's share
+is printed as well.
+
+4 Clock slew
+============
+
+The script runs once for every level, mode (``func``, ``shift``) and corner
+(slow, fast), eight OpenROAD sessions in all, each with one corner's Liberty
+files: the kit's SS or FF libraries, the SRAM's typical view and, at the top,
+the partition's view of that corner. It reads the database, the mode's SDC of
+that level and the level's extracted parasitics, and propagates the clocks.
+The clock tree is every net of the clock network that OpenSTA finds, and
+every pin on those nets is read: buffer and inverter pins, clock gate pins,
+register and SRAM clock pins and, at the top, the clock pins of the
+partition copies. The figure is the worst slew of any rising or falling
+transition at the late corner setting.
+
+The limit is the SDC's ``set_max_transition -clock_path``. Neither level's
+SDC sets one, so the kit's clock pin slew of 60 ps stands in, which the
+sign-off command applies at the typical corner. The check fails where any
+clock pin is over the limit, when no buffer or inverter drives a clock net
+(no tree has been built), and when the SPEF is missing. Without a SPEF the
+slews are estimated from placement and printed, but the check fails. Each
+session prints ``FIGURE clock_slew_LEVEL_MODE_CORNER_ps``.
+
+5 Flat timing
+=============
+
+One OpenSTA session for each corner reads the kit's Liberty files of that
+corner with the SRAM's typical view, the partition netlist, then the top
+netlist, and links ``chubut_dm``. It reads the top's SPEF and the
+partition's SPEF once for every copy (``read_spef -path u_part_w1`` and so
+on), the top's ``func`` SDC, and propagates every clock. The SRAM copies get
+the 10% derate of the partition's own constraints, because the SRAM has a
+typical view only. The slow corner is checked for setup and hold, the fast
+corner for hold.
+
+The script reports the worst and total negative slack of the endpoints in
+each partition copy and in the spine. Paths across the partition boundary are
+reported per copy in two directions: from the hub through the copy's input
+pins (all but ``clk``, ``scan_en``, ``test_mode`` and ``scan_in``) and from
+the copy's output registers through its output pins (all but ``scan_out``).
+The worst paths are written to ``build/checks/flat_timing/CORNER.rpt``.
+
+The limit is the specification's: no negative setup or hold slack in any of
+the eight copies, with one partition variant. The check fails on any negative
+slack, when the top does not hold eight copies, and when either SPEF is
+missing, in which case the figures are printed as not sign-off figures. The
+figures are ``FIGURE flat_CHECK_wns_CORNER_ps`` and
+``FIGURE flat_CHECK_tns_CORNER_ps``.
+
+6 Scan shift
+============
+
+6.1 Chain trace
+---------------
+
+The script reads the top and partition netlists and follows chain *i* from
+the port ``scan_in[i]``. From each net it passes through buffers, inverters
+and lockup latches to the next scan element: the SI pin of a scan flop, whose
+QN net it follows next, or the ``scan_in`` pin of a partition copy, which it
+leaves at the ``scan_out`` pin that the partition's own chain reaches. The
+chain must end at ``scan_out[i]``. ASAP7's scan flops (``SDFHx*``) have a QN
+output only, so the chain inverts at every flop, and the script counts the
+inversions of every flop and inverter.
+
+The trace fails where a net reaches no scan element (a broken chain), more
+than one (a fork), a flop that it has already passed (a loop), or another
+output, and when a chain holds no flop. It also fails when any scan flop of
+the design, counted in every partition copy, lies on none of the 16 chains.
+
+6.2 Shift simulation
+--------------------
+
+Every traced chain is then simulated in Icarus Verilog with the kit's cell
+models, renamed to RVT as in Section 2.1. ``scan_en`` and ``test_mode`` are
+1, both resets are high, ``clk`` runs at 10 ns and every other input is 0.
+Each chain gets its own random pattern of its longest chain's length plus 64
+bits. Before every edge *n* at or after the chain's length *L*,
+``scan_out[i]`` must equal the bit driven before edge *n* - *L*, inverted when
+the chain inverts an odd number of times. ``FIGURE scan_chains_passing`` is
+the number of chains that were traced and delivered their pattern, and the
+check passes only at 16.
+
+7 Bad inputs
+============
+
+Each check has been seen to fail on a bad input of its own, in
+``tests/cases``. The targets of the following table exit with status 0 only
+when the check failed for the planted fault.
+
+=============  ====================================  ============================================  ======================
+Check          Bad input                             Failure that the target requires              Target
+=============  ====================================  ============================================  ======================
+Reset          ``reset_xcheck_valid_reset.patch``:   ``pl_out_valid`` unknown                      ``reset-xcheck-bad``
+               no reset on the ``pl_out_valid``
+               register
+SLVT share     ``slvt_swapped_cells.tcl``: every     partition share over 32%                      ``slvt-share-bad``
+               second LVT cell of the partition
+               swapped to SLVT
+Clock slew     ``clock_slew_tight.sdc``: a 5 ps      clock pins over 5.0 ps                        ``clock-slew-bad``
+               clock-path transition limit
+Flat timing    ``flat_timing_uncertainty.sdc``:      setup WNS below -90 ns                        ``flat-timing-bad``
+               100 ns setup uncertainty
+Scan shift     ``scan_broken_chain.v``: 16 chains    chain 5 broken at ``scan_in[5]``              ``scan-shift-bad``
+               through eight small partitions,
+               chain 5 open at its first flop
+=============  ====================================  ============================================  ======================
+
+8 Results
+=========
+
+8.1 Placed databases
+--------------------
+
+The figures below come from one run of ``make reset-xcheck`` on the RTL and
+of ``make checks CHECKS_STAGE=3_place`` and ``make checks-bad
+CHECKS_STAGE=3_place`` on the placed databases of both levels: the partition
+with 15,715 standard cells and the top with 11,265. Neither level has a clock
+tree or extracted parasitics yet, and the scan chains are not stitched, so
+only the SLVT share and the bad inputs give figures that can stand. The
+results are given in the following table.
+
+=============  ============================  ==============================================  ======
+Check          Input                         Figure                                          Result
+=============  ============================  ==============================================  ======
+Reset          RTL                           32 failing samples, 8 in each run               FAIL
+Reset          placed netlists               32 failing samples, 8 in each run               FAIL
+SLVT share     placed databases              8.58% whole, 8.47% partition, 9.85% top         PASS
+Clock slew     placed databases, estimated   9,446.6 ps partition, 232,395.0 ps top (slow)   FAIL
+               wires, no tree
+Flat timing    placed netlists, no SPEF,     setup WNS -9,160.3 ps (slow), hold WNS          FAIL
+               no tree                       -5,540.3 ps (slow) and -2,733.6 ps (fast)
+Scan shift     placed netlists               0 of 16 chains                                  FAIL
+Bad inputs     Section 7                     5 of 5 checks failed as required                PASS
+=============  ============================  ==============================================  ======
+
+In every reset run, ``s_axi_bresp`` and ``s_axi_rresp`` are unknown in the
+four samples after power-up from the AXI edge at which the gates close until
+the edge at which the register file enters reset, two ``axi_clk`` edges
+later. Both bits are unknown in the RTL, and bit 1 in the netlists, where
+synthesis ties bit 0 to 0. Their valid outputs are 0 in those samples. No
+other output is unknown or ungated in any phase.
+
+The clock slew and flat timing figures are those of a clock port that drives
+every register directly, and each check fails as it must for the missing
+tree and parasitics. The SDCs of both levels set no
+``set_max_transition -clock_path``, so the slew limit is 60 ps. In the scan
+trace every ``scan_in[i]`` reaches its partition copy's ``scan_in`` pin,
+which drives no scan flop, because every scan flop still shifts its own
+output. All 21,125 scan flops of the design lie on no chain.
+
+8.2 Still to run
+----------------
+
+``make checks`` must still run on the routed databases of both levels with
+their SPEF. Until then the clock slew, flat timing and scan shift checks have
+run only as far as the placed design allows: the slews and slacks above are
+no sign-off figures, the shift simulation has run only on the 15 intact
+chains of the bad input's small netlist, and the reset check has not run on
+the final netlists. The
+port delays in the flat run refer to the mean clock arrival over every
+register of the flat design, the partition copies included, whereas the
+sign-off command at the top counts only the top's own registers.
