@@ -1,10 +1,7 @@
 # ==============================================================================
-# clock_slew.tcl : slew at every clock tree pin, one corner and mode
+# clock_slew.tcl : slew at every clock tree pin
 # ==============================================================================
 
-# The environment names the database, the mode's SDC, the corner's Liberty
-# files and the parasitics: CLOCK_SLEW_DB, CLOCK_SLEW_SDC, CLOCK_SLEW_LIBS,
-# CLOCK_SLEW_SPEF, CLOCK_SLEW_CORNER and CLOCK_SLEW_MODE.
 set failures 0
 set listed   20
 

@@ -2,10 +2,6 @@
 # flat_timing.tcl : flat timing of the top and every partition copy
 # ==============================================================================
 
-# One corner per session. The environment names the netlists, the corner's
-# Liberty files, the top's functional SDC, the parasitics and the report file:
-# FLAT_TOP_NETLIST, FLAT_PART_NETLIST, FLAT_LIBS, FLAT_SDC, FLAT_CORNER,
-# FLAT_TOP_SPEF, FLAT_PART_SPEF and FLAT_REPORT.
 set failures 0
 set top      chubut_dm
 
@@ -31,6 +27,7 @@ proc optional {name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
 }
 
+# One corner per session, so that no generated clock mixes corners.
 set corner [setting FLAT_CORNER]
 switch -- $corner {
   slow    { set checks {setup hold} }

@@ -13,8 +13,8 @@ module reset_xcheck_tb;
   localparam int  SETTLE      = 40;
   localparam int  REPORTED    = 20;
 
-  // Edges of the domain clock after release until the gates may open: two
-  // synchronizer edges, then three stage edges (core) or two (AXI).
+  // Edges of the domain clock after release until the gates may open. Two
+  // are the synchronizer's, and three (core) or two (AXI) pass the stages.
   localparam int  CORE_OPEN   = 5;
   localparam int  AXI_OPEN    = 4;
 

@@ -2,8 +2,6 @@
 # slvt_share.tcl : SLVT share of standard cells per level
 # ==============================================================================
 
-# SLVT_PART_DB and SLVT_TOP_DB name the databases of the two levels, from any
-# stage of the flow. The whole design is the top plus every partition copy.
 set limit_pct 32.0
 set failures  0
 
@@ -94,6 +92,7 @@ dict for {level counts} $levels {
 # Whole design
 # ------------------------------------------------------------------------------
 
+# The partition counts once for every copy that the top database holds.
 set whole_pct ""
 if {[dict exists $levels partition] && [dict exists $levels top]} {
   set partition [dict get $levels partition]
