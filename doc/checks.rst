@@ -53,8 +53,11 @@ On the RTL it uses the SRAM model and a latch model of the clock gate cell
 ``ICGx1_ASAP7_75t_L`` from ``tb/models``. On the netlists it uses the kit's
 cell models where they lie in the flow's platform folder. The kit has models
 of RVT cells only, so the simulated copy of each netlist has its LVT and SLVT
-cell names changed to the RVT names, which have the same functions. Every
-register and memory word starts at X.
+cell names changed to the RVT names, which have the same functions. Icarus
+13 or newer is needed for the kit's flop models, because Icarus 12 leaves the
+delayed clock of their timing checks undriven, so the flops never switch. The
+scripts fail on that warning of the build. Every register and memory word
+starts at X.
 
 ``clk`` runs at 1.25 ns and ``axi_clk_en`` toggles a quarter period after
 every ``clk`` edge, so ``axi_clk`` rises on every other edge. Every valid

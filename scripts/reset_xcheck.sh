@@ -82,6 +82,12 @@ if ! iverilog -g2012 -gsupported-assertions -s reset_xcheck_tb -o "$work/sim.vvp
   fail "Icarus does not build the testbench (see $work/build.log)"
 fi
 
+# Icarus 12 leaves the delayed signals of the kit's timing checks undriven,
+# so no kit flop ever switches. Icarus 13 drives them.
+if grep -q "will not be driven" "$work/build.log"; then
+  fail "this Icarus leaves the kit flops' delayed clock undriven (see $work/build.log)"
+fi
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------

@@ -448,19 +448,29 @@ def simulate(arguments, module, chains):
     sources += models + [os.path.join(cells, "empty.v"), memory, testbench]
 
     binary = os.path.join(work, "scan_shift.vvp")
-    build = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", binary] + sources,
-                           capture_output=True, text=True)
+    try:
+        build = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", binary] + sources,
+                               capture_output=True, text=True)
+    except OSError as error:
+        raise Failure(f"Icarus cannot be started: {error}")
     build_log = os.path.join(work, "build.log")
     with open(build_log, "w") as handle:
         handle.write(build.stdout + build.stderr)
     if build.returncode != 0:
         raise Failure(f"Icarus does not build the shift testbench (see {build_log})")
 
+    # Icarus 12 leaves the delayed signals of the kit's timing checks
+    # undriven, so no kit flop ever switches. Icarus 13 drives them.
+    if "will not be driven" in build.stdout + build.stderr:
+        raise Failure(f"this Icarus leaves the kit flops' delayed clock undriven (see {build_log})")
+
     log = os.path.join(work, "shift.log")
     try:
         run = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
         raise Failure(f"the shift simulation ran past {arguments.timeout} s")
+    except OSError as error:
+        raise Failure(f"vvp cannot be started: {error}")
     with open(log, "w") as handle:
         handle.write(run.stdout + run.stderr)
     if run.returncode != 0 or "SHIFT DONE" not in run.stdout:
