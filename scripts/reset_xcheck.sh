@@ -6,9 +6,8 @@
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
 
-work=${RESET_XCHECK_WORK:-build/checks/reset_xcheck}
+work=$root/build/checks/reset_xcheck
 top_netlist=""
 part_netlist=""
 patch_file=""
@@ -27,14 +26,21 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+# Paths given on the command line count from the caller's folder.
+[ -n "$top_netlist" ]  && top_netlist=$(realpath -m "$top_netlist")
+[ -n "$part_netlist" ] && part_netlist=$(realpath -m "$part_netlist")
+[ -n "$patch_file" ]   && patch_file=$(realpath -m "$patch_file")
+work=$(realpath -m "$work")
+cd "$root"
+
 fail() {
   echo "FAIL: $*"
   echo "RESET XCHECK FAIL (did not run)"
   exit 1
 }
 
-rm -rf "$work"
 mkdir -p "$work"
+rm -rf "$work/rtl" "$work"/*.log "$work"/*.v "$work/sim.vvp"
 
 # ----------------------------------------------------------------------------
 # Design sources
