@@ -87,8 +87,9 @@ The outputs are sampled at every falling edge of ``clk``. From the first edge
 of a domain's own clock at which its reset port is low, every output of that
 domain must be 0 or 1 until the end of the run. Its gated outputs must read 0
 from that edge until the gates may open, which is the fifth ``clk`` edge
-(core) or the fourth ``axi_clk`` edge (AXI) after the release: two edges of
-the synchronizer, then the edges of the interface specification, Section 5.2.
+(core) or the fourth ``axi_clk`` edge (AXI) after the release. These are the
+two edges of the synchronizer followed by the edges of the interface
+specification, Section 5.2.
 The outputs are listed in the following table.
 
 ==========  ===================================================================  ==================
@@ -164,8 +165,8 @@ pins (all but ``clk``, ``scan_en``, ``test_mode`` and ``scan_in``) and from
 the copy's output registers through its output pins (all but ``scan_out``).
 The worst paths are written to ``build/checks/flat_timing/CORNER.rpt``.
 
-The limit is the specification's: no negative setup or hold slack in any of
-the eight copies, with one partition variant. The check fails on any negative
+The specification's limit is that no path in any of the eight copies has
+negative setup or hold slack, with one partition variant. The check fails on any negative
 slack, when the top does not hold eight copies, and when either SPEF is
 missing, in which case the figures are printed as not sign-off figures. The
 figures are ``FIGURE flat_CHECK_wns_CORNER_ps`` and
@@ -211,23 +212,20 @@ Each check has been seen to fail on a bad input of its own, in
 ``tests/cases``. The targets of the following table exit with status 0 only
 when the check failed for the planted fault.
 
-=============  ====================================  ============================================  ======================
-Check          Bad input                             Failure that the target requires              Target
-=============  ====================================  ============================================  ======================
-Reset          ``reset_xcheck_valid_reset.patch``:   ``pl_out_valid`` unknown                      ``reset-xcheck-bad``
-               no reset on the ``pl_out_valid``
-               register
-SLVT share     ``slvt_swapped_cells.tcl``: every     partition share over 32%                      ``slvt-share-bad``
-               second LVT cell of the partition
-               swapped to SLVT
-Clock slew     ``clock_slew_tight.sdc``: a 5 ps      clock pins over 5.0 ps                        ``clock-slew-bad``
-               clock-path transition limit
-Flat timing    ``flat_timing_uncertainty.sdc``:      setup WNS below -90 ns                        ``flat-timing-bad``
-               100 ns setup uncertainty
-Scan shift     ``scan_broken_chain.v``: 16 chains    chain 5 broken at ``scan_in[5]``              ``scan-shift-bad``
-               through eight small partitions,
-               chain 5 open at its first flop
-=============  ====================================  ============================================  ======================
+=============  ==================================  ===============================  ============================  ======================
+Check          Bad input                           Planted fault                    Failure that must be printed  Target
+=============  ==================================  ===============================  ============================  ======================
+Reset          ``reset_xcheck_valid_reset.patch``  The ``pl_out_valid`` register    ``pl_out_valid`` unknown      ``reset-xcheck-bad``
+                                                   has no reset
+SLVT share     ``slvt_swapped_cells.tcl``          Every second LVT cell of the     Partition share over 32%      ``slvt-share-bad``
+                                                   partition swapped to SLVT
+Clock slew     ``clock_slew_tight.sdc``            A 5 ps clock-path transition     Clock pins over 5.0 ps        ``clock-slew-bad``
+                                                   limit
+Flat timing    ``flat_timing_uncertainty.sdc``     100 ns of setup uncertainty      Setup WNS below -90 ns        ``flat-timing-bad``
+Scan shift     ``scan_broken_chain.v``             16 chains through eight small    Chain 5 broken at             ``scan-shift-bad``
+                                                   partitions, the first flop of    ``scan_in[5]``
+                                                   chain 5 tied off
+=============  ==================================  ===============================  ============================  ======================
 
 8 Results
 =========
@@ -237,7 +235,7 @@ Scan shift     ``scan_broken_chain.v``: 16 chains    chain 5 broken at ``scan_in
 
 The figures below come from one run of ``make reset-xcheck`` on the RTL and
 of ``make checks CHECKS_STAGE=3_place`` and ``make checks-bad
-CHECKS_STAGE=3_place`` on the placed databases of both levels: the partition
+CHECKS_STAGE=3_place`` on the placed databases of both levels, the partition
 with 15,715 standard cells and the top with 11,265. Neither level has a clock
 tree or extracted parasitics yet, and the scan chains are not stitched, so
 only the SLVT share and the bad inputs give figures that can stand. The
@@ -276,11 +274,14 @@ output. All 21,125 scan flops of the design lie on no chain.
 ----------------
 
 ``make checks`` must still run on the routed databases of both levels with
-their SPEF. Until then the clock slew, flat timing and scan shift checks have
-run only as far as the placed design allows: the slews and slacks above are
-no sign-off figures, the shift simulation has run only on the 15 intact
-chains of the bad input's small netlist, and the reset check has not run on
-the final netlists. The
-port delays in the flat run refer to the mean clock arrival over every
+their SPEF, once the clock trees are built and the scan chains stitched. The
+slews and slacks above are no sign-off figures. The shift simulation has run
+only on the 15 intact chains of the bad input's small netlist, and the reset
+check has not run on the final netlists.
+
+The port delays in the flat run refer to the mean clock arrival over every
 register of the flat design, the partition copies included, whereas the
-sign-off command at the top counts only the top's own registers.
+sign-off command at the top counts only the top's own registers. The
+partition's clock slews are read with the driving cell of its own SDC at the
+``clk`` pin, not with the slew that the top's tree delivers there, which the
+top's run reads at the clock pin of each copy.
