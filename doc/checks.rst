@@ -89,8 +89,7 @@ domain must be 0 or 1 until the end of the run. Its gated outputs must read 0
 from that edge until the gates may open, which is the fifth ``clk`` edge
 (core) or the fourth ``axi_clk`` edge (AXI) after the release. These are the
 two edges of the synchronizer followed by the edges of the interface
-specification, Section 5.2.
-The outputs are listed in the following table.
+specification, Section 5.2. The outputs are listed in the following table.
 
 ==========  ===================================================================  ==================
 Domain      Outputs that must be known                                           Read 0 while gated
@@ -135,8 +134,8 @@ that level and the level's extracted parasitics, and propagates the clocks.
 The clock tree is every net of the clock network that OpenSTA finds, and
 every pin on those nets is read: buffer and inverter pins, clock gate pins,
 register and SRAM clock pins and, at the top, the clock pins of the
-partition copies. The figure is the worst slew of any rising or falling
-transition at the late corner setting.
+partition copies. The figure is the worst slew of a rising or falling
+transition in the late (max) analysis.
 
 The limit is the SDC's ``set_max_transition -clock_path``. Neither level's
 SDC sets one, so the kit's clock pin slew of 60 ps stands in, which the
@@ -166,10 +165,10 @@ the copy's output registers through its output pins (all but ``scan_out``).
 The worst paths are written to ``build/checks/flat_timing/CORNER.rpt``.
 
 The specification's limit is that no path in any of the eight copies has
-negative setup or hold slack, with one partition variant. The check fails on any negative
-slack, when the top does not hold eight copies, and when either SPEF is
-missing, in which case the figures are printed as not sign-off figures. The
-figures are ``FIGURE flat_CHECK_wns_CORNER_ps`` and
+negative setup or hold slack, with one partition variant. The check fails on
+any negative slack, when the top does not hold eight copies, and when either
+SPEF is missing, in which case the figures are printed as not sign-off
+figures. The figures are ``FIGURE flat_CHECK_wns_CORNER_ps`` and
 ``FIGURE flat_CHECK_tns_CORNER_ps``.
 
 6 Scan shift
