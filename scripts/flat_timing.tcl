@@ -94,12 +94,13 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # The SRAM has a typical view only. Its copies inside the partitions get the
-# same doubled derate as in the partition's own constraints.
+# same doubled derate as in the partition's own constraints, where the early
+# derate leaves the hold checks alone because it would shrink them.
 set memories [get_lib_cells -quiet */fakeram_256x64]
 if {[llength $memories] == 0} {
   give_up "no Liberty cell fakeram_256x64 among FLAT_LIBS"
 }
-set_timing_derate -early 0.90 -cell_delay -cell_check $memories
+set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late  1.10 -cell_delay -cell_check $memories
 
 # ------------------------------------------------------------------------------
