@@ -618,6 +618,7 @@ module chubut_dm_tb;
   int  core_reset_serial = 0;
   int  axi_reset_serial  = 0;
   bit  core_closed       = 1'b0;
+  int  first_input_edge  = -1;
   bit  axi_closed        = 1'b0;
   bit  axi_edge_next     = 1'b0;
   real core_reset_time   = -1.0;
@@ -786,6 +787,9 @@ module chubut_dm_tb;
   function automatic void take_edge();
     cycle_count++;
 
+    if ((pl_in_fire || amp_in_fire) && first_input_edge < 0) begin
+      first_input_edge = core_high_edges + 1;
+    end
     if (pl_in_fire) begin
       pl_in_taken++;
       match_take_input(pl_in_data);
@@ -825,7 +829,8 @@ module chubut_dm_tb;
         core_reset_serial++;
       end
       core_low_edges++;
-      core_high_edges = 0;
+      core_high_edges  = 0;
+      first_input_edge = -1;
       flush_scoreboards();
     end else begin
       core_low_edges = 0;
@@ -1515,6 +1520,8 @@ module chubut_dm_tb;
       wait_core_open();
       wait_cycles(40);
       full_rate = 1'b0;
+      note($sformatf("first input word after core reset %0d taken at edge %0d after the release",
+                     pulse, first_input_edge));
     end
 
     // A longer reset that STATUS can see, with a table write inside
@@ -1591,6 +1598,8 @@ module chubut_dm_tb;
         fail($sformatf("table write answered %0d before a core reset %0d cycles after acceptance",
                        response, offset));
       end
+      note($sformatf("table write with a core reset %0d cycles after acceptance answered %0d",
+                     offset, response));
       wait_core_open();
       if (response !== OKAY) begin
         write_row(root, row, response);
@@ -1707,6 +1716,8 @@ module chubut_dm_tb;
       if (!abandoned_write && write_response !== OKAY) begin
         fail($sformatf("table write answered %0d before an AXI reset", write_response));
       end
+      note($sformatf("table write with an AXI reset %0d cycles after acceptance %s", offset,
+                     abandoned_write ? "abandoned" : "answered"));
       wait_axi_open();
       copy_table[root] = row;
       program_composition(second_composition);
@@ -1908,9 +1919,11 @@ module chubut_dm_tb;
     if (response !== OKAY) begin
       fail($sformatf("table write while stopped answered %0d", response));
     end
-    if (read_taken_time > write_taken_time && bvalid_rise_time > read_taken_time + period_ns
-        && (status & STATUS_TABLE_BUSY) == 0) begin
-      fail($sformatf("STATUS %h while a table write waits for its answer", status));
+    if (read_taken_time > write_taken_time && bvalid_rise_time > read_taken_time + period_ns) begin
+      note($sformatf("STATUS %h read while a table write waits for its answer", status));
+      if ((status & STATUS_TABLE_BUSY) == 0) begin
+        fail($sformatf("STATUS %h while a table write waits for its answer", status));
+      end
     end
     expect_register(STATUS, 32'h0, "STATUS after a table write");
 
@@ -2088,6 +2101,7 @@ module chubut_dm_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_invalid();
+    int              root = int'(root_address(first_composition));
     logic [1:0]      response;
     dm_sequence_t    sequence_value;
     dm_rank_result_t ranked;
@@ -2148,6 +2162,43 @@ module chubut_dm_tb;
     wait_drained(6000, "random invalid sequences");
     amp_in_invalid = 0;
     check_error_count("error count after random invalid sequences");
+
+    // Root rows whose counts reach 2^32 and more, which the engines must
+    // saturate as the model does
+    set_enable(1'b0);
+    wait_status(STATUS_ACTIVE | STATUS_BUSY, 32'h0, 50, "stop before saturated rows");
+    check_saturated_row(make_row(row_field(first_table[root], 1), {5'd25, 16'h8000},
+                                 {5'd26, 16'h8000}), "counts of 2^40 and 2^41");
+    check_saturated_row(make_row({5'd0, 16'h0000}, {5'd24, 16'hFFFF}, {5'd31, 16'h0001}),
+                        "counts of 0, near 2^40 and 2^31");
+    check_saturated_row(make_row({5'd16, 16'hFFFF}, {5'd17, 16'h8000}, {5'd31, 16'hFFFF}),
+                        "counts of 2^32 - 2^16, 2^32 and 2^47 - 2^31");
+    write_row(root, first_table[root], response);
+    check_with_traffic(first_table, first_composition, "root row restored");
+  endtask
+
+  // Sequences that start with each level reach every threshold of the row.
+  // Ranks up to the root count are drawn, since no index below 2^30 starts
+  // with level 2 or 3 in the default composition.
+  task automatic check_saturated_row(input dm_row_t row, input string what);
+    longint unsigned   count = root_count(first_table, first_composition);
+    logic [1:0]        response;
+    dm_unrank_result_t unranked;
+    int                root = int'(root_address(first_composition));
+    write_row(root, row, response);
+    if (response !== OKAY) begin
+      fail($sformatf("%s: table write answered %0d", what, response));
+    end
+    for (int level = 0; level < 4; level++) begin
+      do begin
+        unranked = unrank(first_table, first_composition, 32'(next_random() % count));
+      end while (unranked.amplitudes[0] != 2'(level));
+      planned_sequences.push_back(unranked.amplitudes);
+    end
+    check_with_traffic(copy_table, first_composition, what);
+    check_error_count(what);
+    expected_errors = 0;
+    write_register(ERROR_COUNT, 32'h0);
   endtask
 
   // --------------------------------------------------------------------------
