@@ -37,8 +37,8 @@ Throughput                 12.8 G amplitudes/s in each direction
 Partitions                 8, each with 2 matchers and 2 dematchers
 Table copies               32, each 1,024 rows of 64 bits in four macros
 SRAM macros                128 ``fakeram_256x64``
-Cells (plan estimate)      22,000 per partition, 12,000 in the spine, 188,000 in all
-Die (plan estimate)        about 470 x 470 um (Section 8.4)
+Cells (placement runs)     15,715 per partition, 11,265 in the spine, 137,000 in all
+Die                        449.82 x 444.42 um (Section 8.4)
 =========================  ===================================================
 
 2 Units
@@ -322,10 +322,11 @@ A core-domain signal that the AXI domain reads is held for at least two
 ``clk`` cycles, so that an ``axi_clk`` edge samples it. An AXI-domain signal
 read by the core domain is a level that lasts at least two ``clk`` cycles.
 
-The clock root is at the hub. The top's tree balances the hub registers to the
+``clk`` enters on the west edge at mid-height, beside the hub, which holds
+the clock root. The top's tree balances the hub registers to the
 latency of the partition registers that the abstract gives, within 30 ps at
 both corners, and holds the registers on port paths within 30 ps of their
-mean arrival.
+mean arrival. The clock tree is not built yet.
 
 6.2 Resets
 ----------
@@ -460,40 +461,58 @@ synchronizer.
 7.2 Partition ports
 -------------------
 
-The partition budgets give the top 70% of the period on every registered
-partition port, 875 ps of 1,250 ps, as the maximum input and output delay.
-This leaves 375 ps inside the partition, which holds one register and the
-cells next to the pin. The top's share covers the hub register's clock to
-output, up to 260 um of buffered wire, the 30 ps balance and the 40 ps
-setup uncertainty.
+The partition budgets give the top 70% of the period, 875 ps of 1,250 ps, as
+the maximum delay on every registered partition port. This leaves 375 ps
+inside the partition for one register and the cells next to the pin. The
+top's share carries the hub register's clock to output, the buffered wire to
+the pin, the 30 ps balance of Section 6.1 and the 40 ps setup uncertainty.
 
-The minimum delays cover hold. The hub feeds partitions from 10 um to 260 um
-away, so the nearest pin gets the hub register's data about 33 ps after the
-hub clock at the fast corner, and the hub clock may lead the partition
-registers by 30 ps. Each partition keeps 5 ps of hold margin beyond its
-budget for flat timing. The budgets in the partition's constraints are given
-in the following table.
+The minimum delays cover hold against a hub register whose clock leads or
+lags the partition registers by the full 30 ps, with no wire between them,
+and keep 5 ps of hold margin in the partition for flat timing. The input
+minimum is the fastest clock to output of the kit at FF with its early
+derate (21.2 ps), less the balance and the margin. The output minimum asks
+the partition to hold its data for the largest hold time at FF (14.5 ps)
+plus the balance and the margin. The derivation is in the floorplan and
+clocking description, Section 4.2, and the budgets are given in the
+following table.
 
-=============================================  ========  =========
-Ports                                          Maximum   Minimum
-=============================================  ========  =========
-Registered inputs (``rst_n``, ``idx_*``,       875 ps    -14 ps
+==================================================  ========  ========
+Ports                                               Maximum   Minimum
+==================================================  ========  ========
+Registered inputs (``rst_n``, ``idx_*``,            875 ps    -14 ps
 ``seq_grant*``, ``dseq_*``, ``didx_grant*``,
 ``tbl_*``, ``cfg_*``)
-Registered outputs (pointers, answers,         875 ps    -50 ps
-``stat_*``)
-``scan_in``, ``scan_out``                      875 ps    -14 ps, -50 ps
-=============================================  ========  =========
+Registered outputs (pointers, answers, ``stat_*``)  875 ps    -50 ps
+==================================================  ========  ========
 
 The same abstract serves all eight instances. It is placed R0 in the east
-column and MY in the west column, so its pin edge faces the spine in both
-and the order of the pins along that edge is the same. The path inside the
-partition, from pin to register, is identical in every instance. Only the
-top's wire differs, from the nearest pins of rows 2 and 3 (about 10 um, the
-hold case) to the far pins of row 4 in the west column (about 260 um, the
-setup case, with the 24 um shift of Section 8.3). Both ends are inside the
-budget, so one budget holds for every instance in both orientations without
-a variant.
+column and MY in the west column, so its pin edge faces the spine in both,
+the pins keep their order along the edge, and the path from pin to register
+is the same in every instance. Only the top's wire differs. The following
+table gives its length for each instance, measured from the spine centre at
+mid-height to the nearest and farthest partition pin (Manhattan distance in
+um, from the placements of Section 8).
+
+==============  ===========  ===========  ============
+Instance        Orientation  Nearest pin  Farthest pin
+==============  ===========  ===========  ============
+``u_part_w1``   MY           146          225
+``u_part_w2``   MY           45           123
+``u_part_w3``   MY           45           123
+``u_part_w4``   MY           146          225
+``u_part_e1``   R0           146          225
+``u_part_e2``   R0           45           123
+``u_part_e3``   R0           20           97
+``u_part_e4``   R0           120          199
+==============  ===========  ===========  ============
+
+The minimum budgets assume no wire, so they hold for the nearest pin of any
+instance. The longest wire, about 225 um to rows 1 and to ``u_part_w4``, is
+shorter than the 260 um for which the plan sized the 875 ps. One budget
+therefore serves every instance in both orientations. Flat timing across
+both levels is measured by the flat timing check once the clock tree is
+built, and is not measured yet.
 
 8 Floorplan
 ===========
@@ -503,15 +522,33 @@ a variant.
 
 The partition is a rectangle with every signal pin on its west edge. The
 boundary registers and queues form a strip along that edge, and the four
-engines lie side by side behind it, each between its four macros, two
-mirrored on its left and two unmirrored on its right, so that the macro pins
+engines lie side by side behind it, each between its four banks, two mirrored
+on its west side and two unmirrored on its east side, so that the macro pins
 face the engine logic.
 
-The 16 macros of 16.72 x 42 um take 11,236 um2. The utilization limit is 54%
-of the area left by macros and halos, so the partition area is the macros
-with their halos plus the cell area divided by 0.54. For about 22,000 cells
-this gives the plan's estimate of about 210 x 100 um. The trial synthesis
-sets the size.
+The height holds two banks in each bank column with their halos and the
+channel between them. The width follows from the utilization limit of 54% of
+the area left by macros and halos. Since the rows are cut at the halos, that
+area is the row area, and the placed cell area of 2,239 um2 needs
+2,239 / 0.54 = 4,146 um2 of rows. The figures of the following table come from
+the partition placement run of commit 52d9c12. They rest on ideal clocks and
+a typical-only SRAM view and are estimates. The plan's first estimate was
+210 x 100 um for 22,000 cells.
+
+======================================  ==========================================
+Item                                    Value
+======================================  ==========================================
+Banks (``fakeram_256x64``)              16 of 16.72 x 42 um, 11,236 um2
+Halos                                   2 um east and west, 1 um north and south
+Cells at synthesis                      15,539
+Placed cell area, taps included         2,239 um2
+Rows (area left by macros and halos)    4,149 um2
+Utilization                             54.0%
+Partition                               193.86 x 92.34 um
+======================================  ==========================================
+
+The bank columns and the pin order are given in the floorplan and clocking
+description, Sections 2.2 and 2.3.
 
 8.2 Spine
 ---------
@@ -537,35 +574,49 @@ Total                                                         826
 
 M5 (48 nm pitch) and M7 (64 nm pitch) give 36.5 vertical tracks per um
 together. With 55% of them used for signals, the rest being left for the M7
-power straps, the clock tree and detours, the 826 wires need about 41 um, so
-the spine is about 40 um wide.
+power straps, the clock tree and detours, the 826 wires need about 41 um. The
+spine is 40.5 um wide, a whole number of sites.
 
 8.3 Channels and keep-out
 -------------------------
 
-The plain channels between partitions of a column are at most 10 um wide. The
-30 x 30 um keep-out of the chip's process and temperature monitor is a hard
-placement and routing blockage on M1 to M7. Its east edge is on the spine and
-its centre midway between the west partitions of rows 2 and 3. The west gap
-there is 34 um (the keep-out and 2 um on each side), 24 um more than a plain
-channel, so ``u_part_w3`` and ``u_part_w4`` sit 24 um further south than
-``u_part_e3`` and ``u_part_e4``.
+Partition origins lie on a 2.16 um grid in y, common to the rows and the M4
+tracks, so every partition pin lands on a top-level track. The plain channel
+between partitions of a column is 9.18 um, the widest on that grid below the
+limit of 10 um. The 30 x 30 um keep-out of the chip's process and temperature
+monitor is a hard placement and routing blockage on M1 to M7, with its east
+edge on the spine and its centre midway between ``u_part_w2`` and
+``u_part_w3``. The west gap there is 35.10 um, the narrowest on the grid that
+leaves 2 um beside the keep-out. It is 25.92 um more than a plain channel, so
+``u_part_w3`` and ``u_part_w4`` sit 25.92 um further south than ``u_part_e3``
+and ``u_part_e4``.
 
 8.4 Die
 -------
 
-The die width is two partitions and the spine, 2 x 210 + 40 = 460 um. The
-west column is the taller, 4 x 100 + 2 x 10 + 34 = 454 um. With a margin
-around the core for the port pins and the top's rings, the die is about
-470 x 470 um.
+A margin of 10.8 um on every side carries the port wiring. The die sizes are
+derived in the following table.
+
+====================  ================================  ==========
+Dimension             Derivation                        Value
+====================  ================================  ==========
+Width                 2 x 10.8 + 2 x 193.86 + 40.5      449.82 um
+Height, west column   4 x 92.34 + 2 x 9.18 + 35.10      422.82 um
+Height                422.82 + 2 x 10.8                 444.42 um
+====================  ================================  ==========
+
+The instance placements and the port positions on each edge are given in the
+floorplan and clocking description, Section 3.
 
 9 Power
 =======
 
 The partition grid uses M1 and M2 rails, M5 straps over the macros and the
 logic, and M6 straps as its supply pins. The top joins them from M7 and M8,
-with M9 above, and is fed from a bump array with each rail's bumps 50 um
-apart. Each bump is modelled as several feed points under its 16 um pad. The
+with M9 above as its own supply pins. Widths and pitches are given in the
+floorplan and clocking description, Sections 2.4 and 3.4. The top is to be fed
+from a bump array with each rail's bumps 50 um apart, each bump modelled as
+several feed points under its 16 um pad. The bumps are not built yet. The
 static IR limit is shared between the levels, whose drops add, as given in
 the following table (mV at the typical 0.7 V supply).
 
