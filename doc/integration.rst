@@ -56,6 +56,7 @@ Ports                                         Edge   Clock        Mode       Inp
 ``amp_in_*``, ``amp_out_*``                   south  ``clk``      ``func``   560 ps     560 ps
 ``s_axi_*``                                   east   ``axi_clk``  ``func``   1.25 ns    1.25 ns
 ``axi_clk_en``                                west   ``clk``      ``func``   500 ps
+``scan_in``, ``scan_out``                     west   ``clk``      ``func``   625 ps     625 ps
 every port but ``clk`` and the resets         any    ``clk``      ``shift``  5 ns       5 ns
 ============================================  =====  ===========  =========  =========  ==========
 
@@ -68,7 +69,8 @@ its path inside the block is checked as a clock-gating setup and hold check at
 both corners.
 
 ``scan_en`` and ``test_mode`` are held at 0 in ``func``. ``core_rst_n`` and
-``axi_rst_n`` are asynchronous and may change at any time.
+``axi_rst_n`` are asynchronous and may change at any time. Inside the block
+their paths to the synchronizers are bounded to one ``clk`` period.
 
 4 Resets
 ========
@@ -115,25 +117,29 @@ resets. ``scan_out`` is 0 in ``func``.
 6 Hand-off views
 ================
 
-The views of the following table are built by ``make`` from the block's own
-checkout. None of them is committed.
+The hand-off holds the views of the following table, built by ``make`` from
+the block's own checkout and never committed. The status column gives what
+exists at the time of writing. The flow reaches placement at both levels, so
+the views that need a clock tree, routing or extraction are not built yet.
 
-===================  ====================================================
-View                 Content
-===================  ====================================================
-GDS                  Layout of the top with the eight partitions
-LEF                  Abstract of the top: size, pins, blockages
-Liberty              Timing model of the top at SS, TT and FF
-Netlist              Verilog netlist of the top and the partition
-SPEF                 Parasitics of the top and of the partition
-SDC                  Constraints of ``func`` and ``shift``
-Budgets              Port budgets of the top and of the partition
-Pin order            Order of the pins on each edge
-Insertion delays     Mean clock arrival at the port registers for
-                     ``clk`` and ``axi_clk``, at each corner
-===================  ====================================================
+=================  ======================================================  =============
+View               Content                                                 Status
+=================  ======================================================  =============
+GDS                Layout of the top with the eight partitions             not built
+LEF                Abstract of the top: size, pins and blockages           not built
+Liberty            Timing model of the top at SS, TT and FF                not built
+Netlist            Verilog netlists of the top and of the partition        placed only
+SPEF               Parasitics of the top and of the partition              not built
+SDC                Constraints of ``func`` and ``shift`` for both levels   written
+Budgets            Port budgets of the top and of the partition            written
+Pin order          Order of the pins on every edge of both levels          placed
+Insertion delays   Mean clock arrival at the port registers for ``clk``    not measured
+                   and ``axi_clk`` at each corner
+=================  ======================================================  =============
 
-The insertion delays, the scan chain lengths and the Liberty figures come
+The budgets are those of the specification, Section 7, and the pin order is
+given in the floorplan and clocking description, Sections 2.3 and 3.3. The
+insertion delays, the Liberty figures and the scan chain lengths will come
 from the routed database and are not measured yet.
 
 7 Table loading

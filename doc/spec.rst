@@ -451,12 +451,13 @@ Ports                         Edge   Clock        Mode       Input       Output
 ``amp_in_*``, ``amp_out_*``   south  ``clk``      ``func``   560 ps      560 ps
 ``s_axi_*``                   east   ``axi_clk``  ``func``   1.25 ns     1.25 ns
 ``axi_clk_en``                west   ``clk``      ``func``   500 ps
-every port                    any    ``clk``      ``shift``  5 ns        5 ns
+``scan_in``, ``scan_out``     west   ``clk``      ``func``   625 ps      625 ps
+other ports                   any    ``clk``      ``shift``  5 ns        5 ns
 ============================  =====  ===========  =========  ==========  ==========
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous inputs. Their delay to the
-synchronizers is bounded, and their release is timed inside the
-synchronizer.
+synchronizers is bounded to one ``clk`` period (1.25 ns in ``func``, 10 ns in
+``shift``), and their release is timed inside the synchronizer.
 
 7.2 Partition ports
 -------------------
