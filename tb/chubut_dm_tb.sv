@@ -1818,6 +1818,7 @@ module chubut_dm_tb;
     logic [1:0]  response;
     logic [1:0]  read_response;
     logic [7:0]  address;
+    int          busy_seen;
     int          root = int'(root_address(first_composition));
 
     bring_up(8, 8);
@@ -1905,25 +1906,33 @@ module chubut_dm_tb;
     end
     program_composition(first_composition);
 
-    // Table writes while stopped, with STATUS read during one
+    // Table writes while stopped, with STATUS read at each delay behind
+    // them. A read taken between acceptance and answer shows TABLE_BUSY.
     load_table(first_table);
     use_engine_configuration(first_table, first_composition);
     set_row_data(first_table[root]);
-    fork
-      axi_write(TABLE_WRITE, 32'(root), 4'hF, response);
-      begin
-        @(write_taken);
-        axi_read(STATUS, status, read_response);
+    busy_seen = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      fork
+        axi_write(TABLE_WRITE, 32'(root), 4'hF, response);
+        begin
+          repeat (delay) axi_align();
+          axi_read(STATUS, status, read_response);
+        end
+      join
+      if (response !== OKAY) begin
+        fail($sformatf("table write while stopped answered %0d", response));
       end
-    join
-    if (response !== OKAY) begin
-      fail($sformatf("table write while stopped answered %0d", response));
+      if (read_taken_time > write_taken_time && read_taken_time < bvalid_rise_time) begin
+        busy_seen++;
+        if ((status & STATUS_TABLE_BUSY) == 0) begin
+          fail($sformatf("STATUS %h while a table write waits for its answer", status));
+        end
+      end
     end
-    if (read_taken_time > write_taken_time && bvalid_rise_time > read_taken_time + period_ns) begin
-      note($sformatf("STATUS %h read while a table write waits for its answer", status));
-      if ((status & STATUS_TABLE_BUSY) == 0) begin
-        fail($sformatf("STATUS %h while a table write waits for its answer", status));
-      end
+    note($sformatf("%0d STATUS reads taken while a table write waited for its answer", busy_seen));
+    if (busy_seen == 0) begin
+      fail("no STATUS read fell between a table write and its answer");
     end
     expect_register(STATUS, 32'h0, "STATUS after a table write");
 
