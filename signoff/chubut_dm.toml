@@ -37,3 +37,15 @@ sdc  = ["flow/top/chubut_dm.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/top/chubut_dm_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# Run control races that the main bench reaches only by chance: a CTRL write
+# on a frame-completing edge, the table handshake and ERROR_COUNT saturation.
+[[extra_bench]]
+top      = "chubut_dm_control_tb"
+files    = ["model/dm_model_pkg.sv", "tests/unit/top/chubut_dm_control_tb.sv"]
+plusargs = ["+test=drain +seed=1", "+test=hold +seed=2", "+test=pending +seed=3", "+test=sweep +seed=4",
+            "+test=partial +seed=6", "+test=saturation +seed=5"]
