@@ -1428,8 +1428,8 @@ module chubut_dm_tb;
                     * 16.0 / period_ns;
     $display("FIGURE match_gamps %0.3f", match_gamps);
     $display("FIGURE dematch_gamps %0.3f", dematch_gamps);
-    $display("FIGURE workload_window_ns %0.3f",
-             real'(match_window_last - match_window_first) * period_ns);
+    $display("FIGURE window_from_ns %0.3f", real'(match_window_first) * period_ns);
+    $display("FIGURE window_to_ns %0.3f", real'(match_window_last) * period_ns);
     if (match_gamps < 12.8 - 1.0e-6) begin
       fail($sformatf("match throughput %0.3f G amplitudes/s", match_gamps));
     end
@@ -2182,6 +2182,12 @@ module chubut_dm_tb;
                         "counts of 0, near 2^40 and 2^31");
     check_saturated_row(make_row({5'd16, 16'hFFFF}, {5'd17, 16'h8000}, {5'd31, 16'hFFFF}),
                         "counts of 2^32 - 2^16, 2^32 and 2^47 - 2^31");
+    for (int trial = 0; trial < 3; trial++) begin
+      check_saturated_row(make_row({5'(random_range(8, 31)), 16'(next_random())},
+                                   {5'(random_range(8, 31)), 16'(next_random())},
+                                   {5'(random_range(8, 31)), 16'(next_random())}),
+                          "random shifts and mantissas");
+    end
     write_row(root, first_table[root], response);
     check_with_traffic(first_table, first_composition, "root row restored");
   endtask
@@ -2204,7 +2210,12 @@ module chubut_dm_tb;
       end while (unranked.amplitudes[0] != 2'(level));
       planned_sequences.push_back(unranked.amplitudes);
     end
-    check_with_traffic(copy_table, first_composition, what);
+    use_engine_configuration(copy_table, first_composition);
+    set_enable(1'b1);
+    offer_frames(2, 2);
+    wait_drained(6000, what);
+    set_enable(1'b0);
+    wait_status(STATUS_ACTIVE | STATUS_BUSY, 32'h0, 50, what);
     check_error_count(what);
     expected_errors = 0;
     write_register(ERROR_COUNT, 32'h0);
