@@ -48,6 +48,7 @@ transit-self-test:
 # ----------------------------------------------------------------------------
 
 include flow/Makefile.flow
+include scripts/Makefile.checks
 
 # ----------------------------------------------------------------------------
 # Continuous integration

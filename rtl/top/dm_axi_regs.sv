@@ -85,6 +85,8 @@ module dm_axi_regs (
   logic        table_accepted;
   logic        response_pending;
   logic        read_ready;
+  logic [1:0]  write_response;
+  logic [1:0]  read_response;
   logic        read_taken;
   logic [5:0]  read_register;
 
@@ -139,6 +141,7 @@ module dm_axi_regs (
   assign write_taken      = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
   assign write_register   = s_axi_awaddr[7:2];
   assign s_axi_bvalid     = response_valid & gate;
+  assign s_axi_bresp      = write_response & {2{gate}};
   assign response_pending = response_valid | table_request;
   assign table_accepted   = !enable & !active & idle & core_up & !table_acknowledge;
 
@@ -224,17 +227,17 @@ module dm_axi_regs (
     if (!reset_n) begin
       table_request  <= 1'b0;
       response_valid <= 1'b0;
-      s_axi_bresp    <= OKAY;
+      write_response <= OKAY;
     end else if (table_request) begin
       if (!core_up | table_acknowledge) begin
         table_request  <= 1'b0;
         response_valid <= 1'b1;
-        s_axi_bresp    <= core_up ? OKAY : SLVERR;
+        write_response <= core_up ? OKAY : SLVERR;
       end
     end else if (write_taken) begin
       table_request  <= (write_register == TABLE_WRITE) & !write_error;
       response_valid <= (write_register != TABLE_WRITE) | write_error;
-      s_axi_bresp    <= write_error ? SLVERR : OKAY;
+      write_response <= write_error ? SLVERR : OKAY;
     end else if (s_axi_bvalid & s_axi_bready) begin
       response_valid <= 1'b0;
     end
@@ -246,6 +249,7 @@ module dm_axi_regs (
 
   assign s_axi_arready = read_ready & gate;
   assign s_axi_rvalid  = read_valid & gate;
+  assign s_axi_rresp   = read_response & {2{gate}};
   assign read_taken    = s_axi_arready & s_axi_arvalid;
   assign read_register = s_axi_araddr[7:2];
 
@@ -274,12 +278,12 @@ module dm_axi_regs (
     if (!reset_n) begin
       read_ready  <= 1'b0;
       read_valid  <= 1'b0;
-      s_axi_rresp <= OKAY;
+      read_response <= OKAY;
     end else begin
       read_ready <= s_axi_arvalid & !read_ready & !read_valid;
       if (read_taken) begin
         read_valid  <= 1'b1;
-        s_axi_rresp <= read_error ? SLVERR : OKAY;
+        read_response <= read_error ? SLVERR : OKAY;
       end else if (s_axi_rvalid & s_axi_rready) begin
         read_valid <= 1'b0;
       end
