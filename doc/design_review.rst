@@ -21,12 +21,13 @@ command. The findings are listed in the following table.
 ====  ========================================  ========  ============================================  ==============================
 ID    Failing case                              Severity  Fix                                           Covered by
 ====  ========================================  ========  ============================================  ==============================
-R1    The AXI clock came from a divider inside  serious   The AXI clock gate takes its enable from the  AXI traffic in every run with
-      the hub, so its parity after a reset was            new port ``axi_clk_en``, from which the chip  ``axi_clk_en`` from the
-      random. With the wrong parity the                   also makes the master's clock, so the phase   testbench, ``s_axi_*`` budgets
-      master's inputs arrive on the capture               comes from the boundary.                      on ``axi_clk`` in ``sdc`` and
-      edge and fail setup, and the outputs                                                              ``slack``
-      lose their 1.25 ns.
+R1    The AXI clock came from a divider inside  serious   The AXI clock gate takes its enable from the  ``test=registers``,
+      the hub, so its parity after a reset was            new port ``axi_clk_en``, from which the chip  ``test=workload`` and
+      random. With the wrong parity the                   also makes the master's clock, so the phase   ``test=axi_reset`` with
+      master's inputs arrive on the capture               comes from the boundary.                      ``axi_clk_en`` from the
+      edge and fail setup, and the outputs                                                              testbench, ``s_axi_*`` budgets
+      lose their 1.25 ns.                                                                               on ``axi_clk`` in ``sdc`` and
+                                                                                                        ``slack``
 R2    Both resets asserted stopped the          serious   No divider flop. ``axi_clk`` runs whenever    ``test=joint_reset`` from a
       divider. The AXI registers saw no edge,             ``clk`` runs and ``axi_clk_en`` toggles,      random state,
       ``s_axi_awready`` kept its power-up                 resets included.                              ``make reset-xcheck``
@@ -50,10 +51,10 @@ R5    The kit's macro view charges 1.345 pJ on  serious   A clock gate per bank,
       macro at 800 MHz. Sixteen free-running              gated clocks and no added figure, and each
       macros gave 1.7 W/mm2, and the top's                bump is modelled as several feed points.
       drop about 3.9%.
-R6    A reset asserted 0.2 ns after an edge     moderate  Ready and valid of every port are gated by    ``test=core_reset`` and
-      left ``pl_in_ready`` at 1 until the next            the reset of their domain, now by registered  ``test=axi_reset``, asserted
-      edge, so a word went to logic in reset.             gates (C1).                                   between edges
-      ``s_axi_bvalid`` stayed up inside an AXI
+R6    A reset asserted 0.2 ns after an edge     moderate  Ready and valid of every port are gated by    ``test=core_reset``,
+      left ``pl_in_ready`` at 1 until the next            the reset of their domain, now by registered  ``test=axi_reset`` and
+      edge, so a word went to logic in reset.             gates (C1).                                   ``test=joint_reset``, asserted
+      ``s_axi_bvalid`` stayed up inside an AXI                                                          between edges
       reset.
 R7    A core reset 1.5 cycles after a table     moderate  The response waits until the row has passed   ``test=core_reset``, with the
       write was accepted cleared the hub                  every partition's input register, and a       reset in each cycle of a table
@@ -63,8 +64,8 @@ R8    ``scan_en`` passed a partition boundary   moderate  ``clk``, ``scan_en``, 
       register, so partition flops shifted one            ``scan_in`` and ``scan_out`` pass no          every chain
       edge late and captured once more.                   boundary register.
 R9    A sequence with nine 0s walked from row   moderate  Every load writes all 1,024 rows, zeros       ``test=invalid`` with every
-      104 to row 1023, which was never                    beyond the last state, and the dematcher      kind of composition error
-      written, so its index was undefined.                counts the remaining amplitudes of each
+      104 to row 1023, which was never                    beyond the last state, and the dematcher      kind of error, ``test=stalls``
+      written, so its index was undefined.                counts the remaining amplitudes of each       seed 2
                                                           level.
 R10   One hub register feeds partitions 10 um   moderate  Minimum delays in the partition budgets, hub  ``make flat-timing``, hold at
       to 260 um away. A near one got its data             and partition registers balanced within 30    FF over all eight instances,
@@ -77,9 +78,9 @@ R11   Index 1 takes two bits of word 0 and 28   moderate  Transit counts from th
       an extra gearbox stage, it took 4                   gearbox forms its output in one stage, so
       cycles, and 6 with two throttled cycles             transit is 3 cycles.
       of ``pl_in``.
-R12   After one payload word and a disable, 2   moderate  Frames of 15 payload words, 16 indices and    ``test=enable``, with a single
-      bits stayed in the distributor and 8 in             20 amplitude words. A disable or an AXI       word before the disable
-      the sequence gatherer. The datapath                 reset finishes the frame in flight, an
+R12   After one payload word and a disable, 2   moderate  Frames of 15 payload words, 16 indices and    ``test=enable`` with a single
+      bits stayed in the distributor and 8 in             20 amplitude words. A disable or an AXI       word before the disable,
+      the sequence gatherer. The datapath                 reset finishes the frame in flight, an        ``test=axi_reset``
       never became idle, and every table write            enable acts at a frame boundary, and a core
       was refused until a core reset.                     reset discards a partial frame.
 R13   The configuration copy was taken when     moderate  The copy is loaded in every idle cycle, so    ``test=core_reset``, with the
@@ -129,12 +130,36 @@ C4    ``axi_clk_en`` sets the AXI phase in      moderate  Holds. A budget of 0 p
 The changes made to the architecture after the plan are listed in the
 following table, with the cases above that apply to them.
 
-==================================================  ==================  ============================================
-Change                                              Cases that apply    Covered by
-==================================================  ==================  ============================================
-Run control in its own unit ``dm_run_control``      R12, R13, C2        ``test=enable``, ``test=core_reset``,
-(ACTIVE, configuration copy, idle detection, frame                      ``test=axi_reset``
-counts, ERROR_COUNT)
-Registered port gates behind the reset              R6, C1              ``test=core_reset``, ``test=axi_reset``,
-synchronizers                                                           ``crossings``
-==================================================  ==================  ============================================
+====  ================================================  ============  ============================================
+ID    Change                                            Cases         Covered by
+====  ================================================  ============  ============================================
+A1    Run control in its own unit ``dm_run_control``    R12, R13, C2  ``test=enable``, ``test=core_reset``,
+      (ACTIVE, configuration copy, idle detection,                    ``test=axi_reset``, run-control bench of the
+      frame counts, ERROR_COUNT)                                      top (``test=drain``, ``test=hold``,
+                                                                      ``test=sweep``, ``test=partial``)
+A2    Registered port gates behind the reset            R6, C1        ``test=core_reset``, ``test=axi_reset``,
+      synchronizers                                                   ``crossings``
+====  ================================================  ============  ============================================
+
+4 Status of the cover
+=====================
+
+The results of the runs and checks named above, at commit bcc69c1, are given
+in the following table. The sign-off checks need the routed databases, which
+the flow does not reach yet, so none of them has run.
+
+=====================  ================  ======================  ============================================
+Run or check           Input             Findings                Result
+=====================  ================  ======================  ============================================
+Testbench              RTL, ten runs     R1 to R4, R6, R7, R9,   All pass, FIGURE match_gamps 12.800 and
+                                         R12, R13, C1, C2        dematch_gamps 12.800
+Run-control bench      RTL, six runs     R12, R13, C2            All pass
+``make transit``       RTL               R11                     Pass, FIGURE transit_cycles 4 (limit 5)
+``make reset-xcheck``  RTL               R2                      Fail, ``s_axi_bresp`` and ``s_axi_rresp``
+                                                                 unknown for two ``axi_clk`` cycles after
+                                                                 power-up
+``make scan-shift``    Placed netlists   R8                      Fail, no scan chains stitched yet
+``make flat-timing``   Placed databases  R10                     Fail, no clock tree and no parasitics yet
+Sign-off checks        Routed databases  R1, R5, R10, C1, C3,    Not run (``sdc``, ``slack``, ``clocks``,
+                                         C4                      ``crossings``, ``power`` and ``ir``)
+=====================  ================  ======================  ============================================

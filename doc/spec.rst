@@ -478,14 +478,14 @@ plus the balance and the margin. The derivation is in the floorplan and
 clocking description, Section 4.2, and the budgets are given in the
 following table.
 
-==================================================  ========  ========
-Ports                                               Maximum   Minimum
-==================================================  ========  ========
-Registered inputs (``rst_n``, ``idx_*``,            875 ps    -14 ps
-``seq_grant*``, ``dseq_*``, ``didx_grant*``,
-``tbl_*``, ``cfg_*``)
-Registered outputs (pointers, answers, ``stat_*``)  875 ps    -50 ps
-==================================================  ========  ========
+========  ============================================  ========  ========
+Group     Ports                                         Maximum   Minimum
+========  ============================================  ========  ========
+Inputs    ``rst_n``, ``idx_*``, ``seq_grant*``,         875 ps    -14 ps
+          ``dseq_*``, ``didx_grant*``, ``tbl_*``,
+          ``cfg_*``
+Outputs   Pointers, answers, ``stat_*``                 875 ps    -50 ps
+========  ============================================  ========  ========
 
 The same abstract serves all eight instances. It is placed R0 in the east
 column and MY in the west column, so its pin edge faces the spine in both,
@@ -561,17 +561,17 @@ is set by the vertical wires on M5 and M7 at the densest cut, just south of
 the hub. That cut carries the wires of the four southern partitions and those
 of the south end, which are counted in the following table.
 
-====================================================  ======  ======
-Wires south of the hub                                Each    Total
-====================================================  ======  ======
-Index, sequence, table and configuration buses and    219     219
-``rst_n``, shared by the partitions
-Valid and grant bits of each partition                4       16
-Answers, pointers and status of each partition        99      396
-Spine end to hub: data, grants, answers and pointer           195
-copies
-Total                                                         826
-====================================================  ======  ======
+==========  ============================================  =====  ======
+Wires       Content                                       Each   Total
+==========  ============================================  =====  ======
+Shared      Index, sequence, table and configuration      219    219
+            buses and ``rst_n``
+Control     Valid and grant bits of each partition        4      16
+Return      Answers, pointers and status of each          99     396
+            partition
+Spine end   Data, grants, answers and pointer copies             195
+Total                                                            826
+==========  ============================================  =====  ======
 
 M5 (48 nm pitch) and M7 (64 nm pitch) give 36.5 vertical tracks per um
 together. With 55% of them used for signals, the rest being left for the M7
