@@ -15,8 +15,7 @@ of the hardened partition ``dm_partition`` around a vertical spine. Payload
 enters and leaves on the north edge, amplitudes on the south edge, the
 AXI4-Lite port is on the east edge, and clock, resets and scan are on the west
 edge. The function, floorplan and clocking are given in the specification,
-and the ports, registers and protocols in the interface specification. These
-notes give what the chip must provide around the block.
+and the ports, registers and protocols in the interface specification.
 
 2 Clocks
 ========

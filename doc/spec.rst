@@ -242,15 +242,15 @@ A gatherer asks for one result with a grant that travels to the partition.
 The answer arrives exactly five cycles after the grant leaves the gatherer's
 register, from every partition, and it cannot be refused. Each gatherer
 therefore has a landing queue of six entries and grants only against a free
-entry, counting the grants in flight. At full rate a gatherer takes 0.8
-results per cycle (32 of 40 bits, or 24 of 30 bits), so four grants are in
-flight, and the two further entries absorb a stall of the output port.
+entry, counting the grants in flight. At full rate the 16 engines finish 16
+results every 20 cycles, so a gatherer takes 0.8 results per cycle and keeps
+four grants in flight over the five-cycle round trip. The two further entries
+absorb a stall of the output port.
 
 4.4 Hub
 -------
 
-The hub sits in the spine at mid-height, between rows 2 and 3, beside the
-register file, the table loader, the AXI clock gate and the clock root. Every
+The hub sits in the spine at mid-height, beside the register file, the table loader, the AXI clock gate and the clock root. Every
 stream between the spine ends and the partitions passes exactly one hub
 register, so all eight partitions see the same latency at any distance. The
 index, sequence, table and configuration buses are broadcast with a valid and
@@ -323,18 +323,18 @@ A core-domain signal that the AXI domain reads is held for at least two
 read by the core domain is a level that lasts at least two ``clk`` cycles.
 
 ``clk`` enters on the west edge at mid-height, beside the hub, which holds
-the clock root. The top's tree balances the hub registers to the
+the clock root. The top's clock tree must balance the hub registers to the
 latency of the partition registers that the abstract gives, within 30 ps at
-both corners, and holds the registers on port paths within 30 ps of their
-mean arrival. The clock tree is not built yet.
+both corners, and hold the registers on port paths within 30 ps of their mean
+arrival. The clock tree is not built yet.
 
 6.2 Resets
 ----------
 
 Each domain has an active-low reset port that clears a two-flop synchronizer
 of its own clock asynchronously and is released through it synchronously.
-Behind the synchronizer every register has a synchronous reset, since no
-ASAP7 scan flop has an asynchronous one. The reset then passes the register
+Behind the synchronizer every register that is reset takes a synchronous
+reset, since no ASAP7 scan flop has an asynchronous one. The reset then passes the register
 stages of the following table.
 
 ============  ==============================================  ========================================
@@ -428,8 +428,9 @@ Mode       ``clk``     ``scan_en``  ``test_mode``  Effect
                                                    synchronizers pass their port, 16 chains shift
 =========  ==========  ===========  =============  ==================================================
 
-Each partition has two scan chains, ``scan_in[1:0]`` to ``scan_out[1:0]``,
-which the top connects to the chip's 16 chains. ``clk``, ``scan_en``,
+The block has 16 scan chains, two through each partition
+(``scan_in[1:0]`` to ``scan_out[1:0]``). They are stitched in the layout, and
+the RTL ties ``scan_out`` to 0. ``clk``, ``scan_en``,
 ``test_mode``, ``scan_in`` and ``scan_out`` pass no boundary register, so
 every flop of the block shifts on the same edge.
 
@@ -509,7 +510,7 @@ Instance        Orientation  Nearest pin  Farthest pin
 ==============  ===========  ===========  ============
 
 The minimum budgets assume no wire, so they hold for the nearest pin of any
-instance. The longest wire, about 225 um to rows 1 and to ``u_part_w4``, is
+instance. The longest wire, about 225 um to row 1 and to ``u_part_w4``, is
 shorter than the 260 um for which the plan sized the 875 ps. One budget
 therefore serves every instance in both orientations. Flat timing across
 both levels is measured by the flat timing check once the clock tree is
