@@ -511,7 +511,7 @@ Instance        Orientation  Nearest pin  Farthest pin
 
 The minimum budgets assume no wire, so they hold for the nearest pin of any
 instance. The longest wire, about 225 um to row 1 and to ``u_part_w4``, is
-shorter than the 260 um for which the plan sized the 875 ps. One budget
+shorter than the 260 um for which the 875 ps were first sized. One budget
 therefore serves every instance in both orientations. Flat timing across
 both levels is measured by the flat timing check once the clock tree is
 built, and is not measured yet.
@@ -534,7 +534,7 @@ the area left by macros and halos. Since the rows are cut at the halos, that
 area is the row area, and the placed cell area of 2,239 um2 needs
 2,239 / 0.54 = 4,146 um2 of rows. The figures of the following table come from
 the partition placement run of commit 52d9c12. They rest on ideal clocks and
-a typical-only SRAM view and are estimates. The plan's first estimate was
+a typical-only SRAM view and are estimates. The first estimate was
 210 x 100 um for 22,000 cells.
 
 ======================================  ==========================================
