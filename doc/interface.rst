@@ -162,7 +162,11 @@ ENABLE
 
 ACTIVE
   The core domain is running from its configuration copy. Both input streams
-  may accept words only while ACTIVE is 1.
+  may accept words only while ACTIVE is 1. An input's ``ready`` rises at the
+  earliest one ``clk`` cycle after ACTIVE. Because each input port registers
+  its ``ready``, an input can still take the first word of one new frame in
+  the ``clk`` cycle after the edge that takes a write clearing ENABLE. That
+  frame is then completed like any frame in flight.
 
 BUSY
   The datapath holds a word, an index, a sequence or a pending table row
@@ -338,7 +342,7 @@ cfg_root            in     10      Root address
 cfg_weight          in     40      W0 in 9:0 up to W3 in 39:30
 cfg_count           in     20      N0 in 4:0 up to N3 in 19:15
 stat_busy           out    1       A queue holds an entry or an engine is running
-stat_error          out    P      Pulse per dematcher for an index delivered in error
+stat_error          out    P       Pulse per dematcher for an index delivered in error
 ==================  =====  ======  ======================================================
 
 Pointer fields are 3 bits per engine, engine 0 in bits 2:0. A pointer is a
@@ -351,20 +355,27 @@ when its pointers are equal and full when they differ only in bit 2.
 All cycle numbers below count from the edge at which the partition's input
 register takes the request (cycle 0).
 
-=============================  ===================================================================
-Request                        Effect
-=============================  ===================================================================
-``idx_valid`` or               The entry is written at the write pointer of the named queue at
-``dseq_valid``                 the end of cycle 0, and the write pointer advances. A write to a
-                               full queue is dropped.
-``seq_grant`` or               At the end of cycle 0 the output register takes the entry at the
-``didx_grant``                 read pointer of the named queue with ``valid`` = 1, and the read
-                               pointer advances. A grant to an empty queue gives ``valid`` = 0
-                               and moves no pointer.
-``tbl_valid``                  The row is written into every table copy at the end of cycle 0.
-``rst_n`` = 0                  Every other partition register takes its reset value at the end
-                               of cycle 0.
-=============================  ===================================================================
+The following table gives the effect of each request.
+
+======================  ===========================================================================
+Request                 Effect
+======================  ===========================================================================
+idx_valid, dseq_valid   The entry is written at the write pointer of the named queue at the end
+                        of cycle 0, and the write pointer advances. A write to a full queue is
+                        dropped.
+seq_grant, didx_grant   At the end of cycle 0 the output register takes the entry at the read
+                        pointer of the named queue with ``valid`` = 1, and the read pointer
+                        advances. A grant to an empty queue gives ``valid`` = 0 and moves no
+                        pointer.
+tbl_valid               The row is written into every table copy at the end of cycle 0.
+rst_n = 0               Every other partition register takes its reset value at the end of
+                        cycle 0. A request taken on the same edge as the first ``rst_n`` = 1 is
+                        discarded.
+======================  ===========================================================================
+
+With ENGINE_PAIRS = 1 a write naming engine 1 is dropped and a grant naming
+engine 1 is answered with ``valid`` = 0. ``stat_error`` pulses one cycle
+before the pointer output shows the index that it belongs to.
 
 The pointer outputs show the queue pointers one cycle late. Without a grant,
 ``seq_valid``, ``seq_data``, ``didx_valid`` and ``didx_data`` are 0, so the
