@@ -35,8 +35,9 @@ proc overlaps {a b} {
 # ------------------------------------------------------------------------------
 
 # Utilization is placed cell area, taps included, over the rows that macros
-# and their halos leave. The 2-point tolerance covers the buffers that repair
-# adds after global placement, where CI reads the database.
+# and their halos leave. The 2-point tolerance lets the cell area grow by
+# about 4% before the partition size must be derived again. Repair after
+# global placement, where CI reads the database, adds under 0.1 point.
 set target_utilization    54.0
 set utilization_tolerance 2.0
 set channel_limit         10.0
@@ -294,6 +295,7 @@ if {$level eq "partition"} {
 
 if {$level eq "top"} {
   set columns {}
+  set turned  0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dm_partition"} continue
     set name [$inst getName]
@@ -304,8 +306,12 @@ if {$level eq "top"} {
     set wanted [expr {$side eq "w" ? "MY" : "R0"}]
     if {[$inst getOrient] ne $wanted} {
       fail "$name is [$inst getOrient], the plan has $wanted"
+      incr turned
     }
     dict set columns $side $row $inst
+  }
+  if {!$turned} {
+    pass "partitions MY in the west column and R0 in the east column"
   }
   foreach side {w e} {
     if {![dict exists $columns $side] || [dict size [dict get $columns $side]] != 4} {
@@ -318,7 +324,7 @@ if {$level eq "top"} {
   set keepout ""
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {abs([um [$box dx]] - $keepout_size) < 0.01 && abs([um [$box dy]] - $keepout_size) < 0.01 && ![$blockage isSoft]} {
+    if {abs([um [$box getDX]] - $keepout_size) < 0.01 && abs([um [$box getDY]] - $keepout_size) < 0.01 && ![$blockage isSoft]} {
       set keepout $box
     }
   }

@@ -17,9 +17,11 @@ export CORNER                = WC
 export MACRO_LEF             = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export MACRO_LIB             = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# The typical corner serves only the partition's typical view.
 export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(MACRO_LIB) $(BLOCK_SLOW_VIEWS)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(MACRO_LIB) $(BLOCK_FAST_VIEWS)
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
 
 # ------------------------------------------------------------------------------
 # Synthesis

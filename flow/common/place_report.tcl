@@ -22,12 +22,13 @@ foreach inst [$block getInsts] {
     dict incr counts macro
     continue
   }
-  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match TAPCELL* $name]} {
     dict incr counts physical
     continue
   }
   dict incr counts total
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[string match *_SL $name]} { dict incr counts slvt }
   if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $name]} {
     dict incr counts flop
@@ -55,8 +56,9 @@ puts $report [format "  clock gates       %d" [dict get $counts clock_gate]]
 puts $report [format "  buffers/inverters %d" [dict get $counts buffer]]
 puts $report [format "  combinational     %d" [dict get $counts comb]]
 puts $report [format "  SLVT share        %.1f %%" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts total])}]]
+puts $report [format "taps                %d" [dict get $counts physical]]
 puts $report [format "macros              %d" [dict get $counts macro]]
-puts $report [format "cell area           %.1f um2" $cell_area]
+puts $report [format "cell area           %.1f um2, taps included" $cell_area]
 puts $report [format "row area            %.1f um2" $row_area]
 puts $report [format "utilization         %.1f %% of the rows" [expr {100.0 * $cell_area / $row_area}]]
 
@@ -80,12 +82,17 @@ foreach name [sta::scenes] {
 # ------------------------------------------------------------------------------
 
 # Each path is summarized by its end points, its depth in cells and the three
-# stages that take most of its delay.
+# stages that take most of its delay. Paths that differ only in the bits of
+# a bus are shown once.
 puts $report ""
-puts $report "worst setup paths at the slow corner"
-set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 20 \
+puts $report "worst setup paths at the slow corner, one per pair of buses"
+set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
                              -endpoint_path_count 1 -sort_by_slack]
+set shown {}
 foreach path $paths {
+  set pair [regsub -all {\[[0-9]+\]} "[get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]" {[*]}]
+  if {[dict exists $shown $pair] || [dict size $shown] >= 15} continue
+  dict set shown $pair 1
   set points [get_property $path points]
   set stages {}
   set previous 0.0

@@ -21,8 +21,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so it gets twice the usual derate.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
+# The SRAM has a typical view only, so it gets twice the usual derate. Its
+# setup times grow with the late derate, while an early derate on its hold
+# times would shrink them, so that one is left out.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,353 @@
+..
+   ============================================================================
+   floorplan.rst  Floorplan, power grid and clocking as built
+   ============================================================================
+
+========================================
+Chubut-DM Floorplan and Clocking
+========================================
+
+1 Design
+========
+
+Chubut-DM is built in two levels. The partition ``dm_partition`` is a
+rectangle of 193.86 x 92.34 um that holds 16 SRAM banks and two engine pairs,
+with every signal pin on its west edge. The top ``chubut_dm`` is a die of
+449.82 x 444.42 um with eight copies of the partition in two columns around a
+vertical spine. The west copies are mirrored (MY), so the pin edge of every
+copy faces the spine, and one abstract serves all eight. This document gives
+the sizes, placements, pins, power grids and clocks that the flow scripts in
+``flow/`` build, and the reasons for them. The plan behind them is the
+specification, Sections 6 to 9.
+
+The figures marked as measured come from the placement runs of both levels
+(``make -f flow/Makefile.flow part-place top-place``) made with the scripts of
+the commit that adds this document and the RTL of commit d726ba4. They are
+placed figures with ideal clocks and estimated wires, and the SRAM timing
+rests on its typical-only view, so they are estimates.
+
+2 Partition
+===========
+
+2.1 Size
+--------
+
+The height is set by two banks stacked in each bank column, and the width by
+the utilization limit of 54% of the area left by macros and halos. A halo of
+2 um lies east and west of every bank and 1 um above and below it, and the
+rows are cut to it, so the area left by macros and halos is the row area.
+The derivation is given in the following table.
+
+==========================================  ===========================
+Item                                        Value
+==========================================  ===========================
+Bank (``fakeram_256x64``)                   16.72 x 42.00 um
+Banks and their area                        16, 11,236 um2
+Core margin on every side                   1.08 um (4 rows)
+Lower banks, upper banks (y of origin)      1.104 um, 49.248 um
+Channel between lower and upper banks       6.144 um
+Die height                                  92.34 um (342 rows)
+Boundary strip along the west edge          15.12 um
+Engine pitch (two banks and logic column)   44.145 um
+Logic column between the banks of one       10.68 um, 6.68 um of rows
+engine
+Die width                                   193.86 um
+Row area                                    4,149 um2
+Placed cell area, taps included (measured)  2,239 um2
+Utilization (measured)                      54.0%
+==========================================  ===========================
+
+The logic columns span the full core height, so each micrometre added to
+them adds about 360 um2 of rows. The width was set to the site grid step at
+which the placed cell area reaches 54% of the rows. The trial synthesis gave
+15,600 standard cells, fewer than the plan's estimate of 22,000, so the
+partition is smaller than the plan's first estimate of 210 x 100 um.
+
+2.2 Banks and engines
+---------------------
+
+Each engine sits between its four banks, two mirrored on its west side and
+two unmirrored on its east side, so that the SRAM pins (all on the macro's
+west edge in M4) face the engine logic. The banks of neighbouring engines
+stand back to back. Matcher and dematcher of one pair are neighbours, and
+pair 0 is nearest the pins. The columns are given in the following table,
+with x measured from the die's west edge.
+
+===========  ======================  ===============  ======================
+Column       Engine                  Banks 0 and 1    Banks 2 and 3
+                                     (MY, origin x)   (R0, origin x)
+===========  ======================  ===============  ======================
+1            ``g_engine[0]`` matcher   16.200 um        43.598 um
+2            ``g_engine[0]`` dematcher 60.372 um        87.770 um
+3            ``g_engine[1]`` matcher   104.490 um       131.888 um
+4            ``g_engine[1]`` dematcher 148.662 um       176.060 um
+===========  ======================  ===============  ======================
+
+Banks 0 and 2 are the upper banks and banks 1 and 3 the lower ones. Bank
+origins lie on the M4 track pitch (48 nm) in y, so every SRAM pin is on a
+track. The placement script finds the banks by the master name and groups
+them by the engine named in their hierarchical instance name, so it serves
+one engine pair as well as two.
+
+2.3 Pin order
+-------------
+
+All 329 signal pins are on M4 at the west edge, 0.24 um apart (five M4
+tracks), centred on the edge between y = 6.83 um and y = 85.55 um. They are
+grouped by stream, with the clock in line with the channel between the upper
+and lower banks. The order from north to south is given in the following
+table. Within a bus the most significant bit is northmost.
+
+====  ===============================================  =====  =================
+Rank  Ports                                            Pins   y (um)
+====  ===============================================  =====  =================
+1     ``idx_valid``, ``idx_engine``, ``idx_data``,      38    85.55 to 76.67
+      ``idx_rptr``
+2     ``seq_grant``, ``seq_grant_engine``,              49    76.43 to 64.91
+      ``seq_valid``, ``seq_data``, ``seq_wptr``
+3     ``cfg_root``, ``cfg_weight``, ``cfg_count``       70    64.67 to 48.11
+4     ``rst_n``, ``scan_en``, ``test_mode``,            9     47.87 to 46.19
+      ``scan_in``, ``clk``, ``scan_out``
+5     ``tbl_valid``, ``tbl_addr``, ``tbl_data``         74    45.95 to 28.43
+6     ``stat_busy``, ``stat_error``                     3     28.19 to 27.71
+7     ``dseq_valid``, ``dseq_engine``, ``dseq_data``,   48    27.47 to 16.19
+      ``dseq_rptr``
+8     ``didx_grant``, ``didx_grant_engine``,            39    15.95 to 6.83
+      ``didx_valid``, ``didx_data``, ``didx_wptr``
+====  ===============================================  =====  =================
+
+Mirroring about the spine keeps y, so the order is the same in both columns.
+
+2.4 Power grid and layers
+-------------------------
+
+Signals route on M2 to M6. The grid is given in the following table. The M6
+straps are the supply pins of the block, and the M5 straps pass over the
+banks and land on their M4 supply bars.
+
+=====  ==========  =========  ========  ==================================
+Layer  Direction   Width      Pitch     Use
+=====  ==========  =========  ========  ==================================
+M1     horizontal  0.018 um   0.54 um   rails on every row
+M2     horizontal  0.018 um   0.54 um   rails on every row
+M5     vertical    0.12 um    5.4 um    straps over logic and banks
+M6     horizontal  0.288 um   5.4 um    straps, supply pins of the block
+=====  ==========  =========  ========  ==================================
+
+3 Top
+=====
+
+3.1 Die and spine
+-----------------
+
+The die holds two partition columns with the spine between them and a margin
+of 10.8 um on every side for the port wiring. The spine width follows the
+wire count of the specification, Section 8.2 (about 830 vertical wires beside
+the hub), and is set to 40.5 um, a whole number of sites. Partition origins
+lie on a 2.16 um grid in y, common to the rows and the M4 tracks, so every
+partition pin lands on a top-level track. The derivation is given in the
+following table.
+
+==========================================  ===========================
+Item                                        Value
+==========================================  ===========================
+Die width                                   2 x 10.8 + 2 x 193.86 + 40.5
+                                            = 449.82 um
+Plain channel in a column                   9.18 um, the largest below
+                                            10 um on the 2.16 um grid
+Gap around the keep-out (w2 to w3)          35.10 um, the smallest that
+                                            leaves 2 um beside the
+                                            keep-out on the grid
+West column height                          4 x 92.34 + 2 x 9.18 + 35.10
+                                            = 422.82 um
+Die height                                  422.82 + 2 x 10.8 = 444.42 um
+Shift of w3 and w4 against e3 and e4        25.92 um
+==========================================  ===========================
+
+3.2 Partitions and keep-out
+---------------------------
+
+The placement of the partitions is given in the following table, as origins
+of the instance's bounding box.
+
+===============  ===========  ===========  ===========
+Instance         Orientation  x (um)       y (um)
+===============  ===========  ===========  ===========
+``u_part_w1``    MY           10.80        341.28
+``u_part_w2``    MY           10.80        239.76
+``u_part_w3``    MY           10.80        112.32
+``u_part_w4``    MY           10.80        10.80
+``u_part_e1``    R0           245.16       341.28
+``u_part_e2``    R0           245.16       239.76
+``u_part_e3``    R0           245.16       138.24
+``u_part_e4``    R0           245.16       36.72
+===============  ===========  ===========  ===========
+
+The keep-out of the process and temperature monitor is a hard placement
+blockage and a routing blockage on M1 to M7 from (174.66, 207.21) to
+(204.66, 237.21) um. Its east edge is the west edge of the spine, and its
+centre is midway between ``u_part_w2`` and ``u_part_w3``. The rows that cross
+it are cut before taps are inserted, so no cell lies inside it.
+
+3.3 Ports
+---------
+
+Each group of top ports lines up with the part of the die that it serves, as
+given in the following table. Positions are pin centres along the edge.
+
+=====  ======================================  =====  =====  =======  ====================
+Edge   Ports, in order along the edge           Pins   Layer  Pitch    Span (um)
+=====  ======================================  =====  =====  =======  ====================
+north  ``pl_in_*`` then ``pl_out_*``,            68     M5     0.192    x 218.46 to 231.32,
+       west to east                                                   on the spine
+south  ``amp_in_*`` then ``amp_out_*``,          68     M5     0.192    x 218.46 to 231.32,
+       west to east                                                   on the spine
+east   ``s_axi_r*``, ``ar*``, ``b*``, ``w*``,    98     M4     0.096    y 230.51 to 239.82,
+       ``aw*``, south to north                                        the e2 to e3 channel
+west   ``scan_out``, ``axi_rst_n``,              38     M4     0.192    y 218.65 to 225.76,
+       ``axi_clk_en``, ``clk``, ``core_rst_n``,                       the keep-out gap
+       ``test_mode``, ``scan_en``, ``scan_in``,
+       south to north
+=====  ======================================  =====  =====  =======  ====================
+
+The AXI wires reach the register file through the channel between
+``u_part_e2`` and ``u_part_e3``. The clock, reset and scan wires reach the
+hub through the keep-out gap and the 2.55 um that the keep-out leaves above
+and below it.
+
+3.4 Power grid and layers
+-------------------------
+
+Signals route on M2 to M7. The grid is given in the following table. M5 and
+M6 serve the cells of the spine and the channels and stop at the partitions,
+whose own M5 and M6 lie below. M7 crosses the partitions and lands on their
+M6 supply pins. The supply pins of the top are its M9 straps.
+
+=====  ==========  =========  ========  ==================================
+Layer  Direction   Width      Pitch     Use
+=====  ==========  =========  ========  ==================================
+M1     horizontal  0.018 um   0.54 um   rails on every row
+M2     horizontal  0.018 um   0.54 um   rails on every row
+M5     vertical    0.12 um    5.4 um    straps in spine and channels
+M6     horizontal  0.288 um   5.4 um    straps in spine and channels
+M7     vertical    0.544 um   10.8 um   straps over everything
+M8     horizontal  1.6 um     21.6 um   straps over everything
+M9     vertical    1.6 um     21.6 um   straps, supply pins of the top
+=====  ==========  =========  ========  ==================================
+
+The V6 cuts between M6 and M7 use a cut pitch of 0.34 x 0.08 um and the V8
+cuts between M8 and M9 a pitch of 0.114 um, since the default arrays break
+the spacing rules of the kit. The bumps and the drop are not built yet.
+
+4 Clocking
+==========
+
+4.1 Clocks and modes
+--------------------
+
+The clocks of both modes are given in the following table. Every clock has
+40 ps of setup and 10 ps of hold uncertainty, and cells and wires carry 5%
+early and late derates, the SRAM 10% on its delays and setup times.
+
+=========  ======  ====================================  ==========================
+Mode       Clock   Source                                Period
+=========  ======  ====================================  ==========================
+``func``   clk     port ``clk``                          1,250 ps
+``func``   axi_clk ``GCLK`` of the ICG in                2,500 ps, edges 1, 2 and 5
+                   ``u_axi_clock_gate``                  of ``clk``
+``shift``  clk     port ``clk``                          10,000 ps
+``shift``  axi_clk ``GCLK`` of the same ICG              10,000 ps, follows ``clk``
+=========  ======  ====================================  ==========================
+
+In ``shift`` the AXI gate is held open by ``test_mode``. OpenSTA passes no
+edge through a gate whose enable is held, so the gate's output gets a clock
+of its own, or the AXI registers would go untimed. In the partition, each
+bank clock passes its own ICG cell, opened by the bank select, and the
+partition has no generated clock.
+
+``clk`` enters on the west edge at mid-height, in the keep-out gap, beside
+the hub. The clock tree is not built yet, so all figures in this document
+use ideal clocks.
+
+4.2 Partition port budgets
+--------------------------
+
+The maximum delays give the top 70% of the period, 875 ps, on every
+registered partition port. The minimum delays are derived here from the
+fastest flop of the kit at FF, the 30 ps to which the top balances the hub
+registers against the partition registers, and 5 ps of hold margin that the
+partition keeps for flat timing. The derivation is given in the following
+table.
+
+===================================================  =========
+Item                                                 Value
+===================================================  =========
+Fastest clock to output at FF (``DFFHQNx1`` SLVT,    22.3 ps
+table minimum)
+The same with the 5% early derate                    21.2 ps
+Largest hold time at FF for slews up to 40 ps        14.5 ps
+(``DFFHQNx2`` LVT)
+Balance between hub and partition registers          30 ps
+Hold margin of the partition                         5 ps
+Input minimum: 21.2 - 30 - 5                         -14 ps
+Output minimum: -(14.5 + 30 + 5)                     -50 ps
+===================================================  =========
+
+The input minimum assumes a hub register whose clock leads the partition's
+registers by the full balance and no wire at all, which is the case of the
+nearest pins. The output minimum asks the partition to hold its data until
+a hub register whose clock lags by the full balance has taken it. Both
+budgets are the same for every instance and both orientations.
+
+5 Placement results
+===================
+
+The placed figures of both levels are given in the following table. Timing
+is at the slow corner for setup and at the fast corner for hold, with ideal
+clocks, scan flops in place, 5% derates, 10% on the SRAM and 40 ps of setup
+uncertainty. Hold is not repaired before the clock tree. The top is timed
+with the partition's slow and fast views written from the placed partition.
+
+=================================  ==============  ==============
+Figure                             Partition       Top
+=================================  ==============  ==============
+Standard cells at synthesis        15,600          10,503
+Flops at synthesis                 2,382           2,073
+Placed standard cells              15,715          11,265
+Setup WNS, TNS                     +208 ps, 0      +108 ps, 0
+Hold WNS at FF                     -16.5 ps        +8.9 ps
+SLVT share of placed cells         8.5%            9.9%
+=================================  ==============  ==============
+
+The worst partition paths are the registered outputs, whose 875 ps budget
+leaves 375 ps for the clock to output and the output buffer. The worst
+internal path runs from the matcher's threshold choice to the chip enable of
+a bank, 16 cells and 921 ps with 234 ps of slack. The worst top paths are
+the south inputs, ``amp_in_valid`` into the south port registers with 560 ps
+outside.
+
+6 Checks
+========
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's
+settings to this document. For the partition it checks the routing layers in
+the settings, that every signal pin is on the west edge within M2 to M6 and
+every supply pin on M6, the utilization against 54% with a tolerance of
+2 points, that every flop except those with an asynchronous reset is a scan
+flop on ``scan_en``, and that banks 0 and 1 of every engine are MY and west of
+its logic column and banks 2 and 3 R0 and east of it. The tolerance lets the
+cell area grow by about 4% before the size must be derived again. Between
+global placement, where CI reads the database (53.9%), and detailed placement
+(54.0%) repair adds under 0.1 point. For the top it checks the layers (M7 for signals, supply pins on M8
+or M9), the edge of every port, the orientation of every partition, each
+plain channel against 10 um, and the keep-out's size, blockages, position
+and freedom from cells. Scan chains are not stitched yet, so their count and
+order are not checked.
+
+The CI target ``ci-part-gpl`` of ``flow/Makefile.flow`` builds the partition
+through global placement and fails on a message while the SDC is read, on
+any finding of ``check_setup`` (unconstrained endpoints included), on an
+unfixed, misplaced or overlapping macro, on a supply pin off its net and on a
+grid that ``check_power_grid`` finds open, in both modes. ``test-checks`` and
+``test-checks-top`` feed the checks the bad inputs in ``tests/cases`` and
+pass only when each is caught for its planted fault.

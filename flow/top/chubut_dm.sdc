@@ -1,0 +1,100 @@
+# ==============================================================================
+# chubut_dm.sdc : top-level constraints, functional mode
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 1250 [get_ports clk]
+
+# The AXI clock is clk through the gate that axi_clk_en opens in every other
+# cycle, so it rises on every other clk edge and is high for half a clk cycle.
+create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
+  [get_pins u_axi_clock_gate*/GCLK]
+
+set_clock_uncertainty -setup 40 [get_clocks {clk axi_clk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk axi_clk}]
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode: scan shift and the clock-gate test enable are off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
+# Port electrical
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# North and south streams on clk
+# ------------------------------------------------------------------------------
+
+set outside [at_mean_arrival clk]
+
+set north_inputs  [get_ports {pl_in_valid pl_in_data[*] pl_out_ready}]
+set north_outputs [get_ports {pl_in_ready pl_out_valid pl_out_data[*]}]
+set south_inputs  [get_ports {amp_in_valid amp_in_data[*] amp_out_ready}]
+set south_outputs [get_ports {amp_in_ready amp_out_valid amp_out_data[*]}]
+
+set_input_delay  {*}$outside -max 500 $north_inputs
+set_input_delay  {*}$outside -min 0   $north_inputs
+set_output_delay {*}$outside -max 500 $north_outputs
+set_output_delay {*}$outside -min 0   $north_outputs
+
+set_input_delay  {*}$outside -max 560 $south_inputs
+set_input_delay  {*}$outside -min 0   $south_inputs
+set_output_delay {*}$outside -max 560 $south_outputs
+set_output_delay {*}$outside -min 0   $south_outputs
+
+set_input_delay  {*}$outside -max 500 [get_ports axi_clk_en]
+set_input_delay  {*}$outside -min 0   [get_ports axi_clk_en]
+
+set_input_delay  {*}$outside -max 625 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------------------
+# AXI4-Lite on axi_clk
+# ------------------------------------------------------------------------------
+
+set axi_outside [at_mean_arrival axi_clk]
+
+set axi_inputs  [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+                            s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*]
+                            s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+
+set_input_delay  {*}$axi_outside -max 1250 $axi_inputs
+set_input_delay  {*}$axi_outside -min 0    $axi_inputs
+set_output_delay {*}$axi_outside -max 1250 $axi_outputs
+set_output_delay {*}$axi_outside -min 0    $axi_outputs
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Both resets are asserted asynchronously at their synchronizers and released
+# through them. The bound makes assertion reach every synchronizer within one
+# core clock cycle, and the hold check is dropped because the port has no
+# clock edge to hold against.
+set_input_delay 0 -clock clk [get_ports {core_rst_n axi_rst_n}]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
