@@ -34,7 +34,7 @@ module chubut_dm_tb;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h4;
   localparam logic [31:0] STATUS_TABLE_BUSY = 32'h8;
 
-  // Reset values and writable bits, as the interface specification gives them
+  // Reset values and writable bits
   localparam logic [31:0] RESET_COMPOSITION = 32'h0204_0608;
   localparam logic [31:0] RESET_ROOT        = 32'h0000_03B0;
   localparam logic [31:0] RESET_WEIGHT01    = 32'h000F_0069;
@@ -48,7 +48,7 @@ module chubut_dm_tb;
   localparam logic [31:0] MASK_DATA_LO      = 32'hFFFF_FFFF;
   localparam logic [31:0] MASK_DATA_HI      = 32'h7FFF_FFFF;
 
-  // Reset timing, in edges of the domain's own clock after the release
+  // Reset timing, in edges of each domain
   localparam int CORE_CLOSED_EDGES = 5;
   localparam int AXI_CLOSED_EDGES  = 4;
   localparam int CORE_RESET_CYCLES = 2;
@@ -114,7 +114,7 @@ module chubut_dm_tb;
   int              composition_run = 1;
   real             period_ns       = 1.25;
   real             drive_delay_ns  = 0.25;
-  real             sample_lead_ns  = 0.125;
+  real             sample_ahead_ns  = 0.125;
   int              watchdog_cycles = 400000;
 
   int              mismatches      = 0;
@@ -194,20 +194,20 @@ module chubut_dm_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     drive_delay_ns = 0.2 * period_ns;
-    sample_lead_ns = 0.1 * period_ns;
+    sample_ahead_ns = 0.1 * period_ns;
     forever begin
       #(drive_delay_ns);
       -> drive_point;
       #(period_ns / 2.0 - drive_delay_ns);
       clk = 1'b0;
-      #(period_ns / 2.0 - sample_lead_ns);
+      #(period_ns / 2.0 - sample_ahead_ns);
       -> sample_point;
-      #(sample_lead_ns);
+      #(sample_ahead_ns);
       clk = 1'b1;
     end
   end
 
-  // Test code resumes after the stream agents have driven the cycle
+  // Test code runs after the agents
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(cycle_done);
   endtask
@@ -221,10 +221,10 @@ module chubut_dm_tb;
   dm_table_t       first_table;
   dm_table_t       second_table;
 
-  // Contents of the table copies, as far as answered writes tell
+  // Table copies as answered
   dm_table_t       copy_table;
 
-  // Configuration that the engines run with, for expected values
+  // Engine configuration
   dm_table_t       engine_table;
   dm_composition_t engine_composition;
 
@@ -246,7 +246,7 @@ module chubut_dm_tb;
     return {6'd0, high_weight, 6'd0, low_weight};
   endfunction
 
-  // Root row with mantissa bit 12 of C2 inverted, for writes that must show
+  // Root row with C2 bit 12 inverted
   function automatic dm_row_t altered_root_row(input dm_table_t rows, input dm_composition_t composition);
     dm_row_t row = rows[root_address(composition)];
     row[21 + 12] = ~row[21 + 12];
@@ -270,13 +270,13 @@ module chubut_dm_tb;
   int          dematch_words_lost    = 0;
   longint      expected_errors       = 0;
 
-  // Amplitude word w of a frame needs payload words up to this one
+  // Last payload word of amplitude word
   function automatic int match_needs(input int word);
     int last_sequence = (32 * word + 31) / 40;
     return (30 * last_sequence + 29) / 32;
   endfunction
 
-  // Payload word w of a frame needs amplitude words up to this one
+  // Last amplitude word of payload word
   function automatic int dematch_needs(input int word);
     int last_index = (32 * word + 31) / 30;
     return (40 * last_index + 39) / 32;
@@ -329,7 +329,7 @@ module chubut_dm_tb;
     end
   endfunction
 
-  // Amplitude words of an open frame that its accepted payload words can give
+  // Words an open frame can give
   function automatic int match_needs_count(input int inputs);
     int count = 0;
     while (count < FRAME_AMPLITUDE_WORDS && match_needs(count) < inputs) begin
@@ -439,7 +439,7 @@ module chubut_dm_tb;
     return result.amplitudes;
   endfunction
 
-  // One amplitude moved to the given level, so that level has one too many
+  // One amplitude too many of a level
   function automatic dm_sequence_t extra_level_sequence(input logic [1:0] level);
     dm_sequence_t amplitudes = valid_sequence();
     int           step;
@@ -450,7 +450,7 @@ module chubut_dm_tb;
     return amplitudes;
   endfunction
 
-  // A sequence of the composition whose rank is 2^30 or more
+  // Valid sequence of rank 2^30 or more
   function automatic dm_sequence_t high_rank_sequence();
     dm_unrank_result_t result;
     longint unsigned   count = root_count(engine_table, engine_composition);
@@ -468,7 +468,7 @@ module chubut_dm_tb;
   dm_sequence_t planned_sequences[$];
   logic [31:0]  amp_in_words[$];
 
-  // Frames are filled from planned_sequences first, then with valid ones.
+  // Planned sequences first, then valid ones
   function automatic dm_amplitude_frame_t build_amplitude_frame(input int invalid_percent);
     dm_sequence_frame_t sequences;
     for (int index = 0; index < FRAME_SEQUENCES; index++) begin
@@ -494,8 +494,8 @@ module chubut_dm_tb;
   // Stream agents
   // --------------------------------------------------------------------------
 
-  // Sources keep valid and data until the transfer. Gaps and stalls are
-  // percent chances per cycle, long ones in tenths of a percent.
+  // Gaps and stalls are chances per cycle in percent, long ones in tenths
+  // of a percent.
   int     pl_in_pending        = 0;
   int     pl_in_gap            = 0;
   int     amp_in_gap           = 0;
@@ -674,7 +674,7 @@ module chubut_dm_tb;
     end
   end
 
-  // Handshake outputs change only at an edge of their own clock.
+  // Handshakes change at edges only
   always @(pl_in_ready or amp_in_ready or pl_out_valid or amp_out_valid) begin
     if (judging && $realtime != last_edge_time) begin
       fail("a core handshake output changed between clk edges");
@@ -783,7 +783,7 @@ module chubut_dm_tb;
     ar_taken      = s_axi_arvalid && s_axi_arready;
   endfunction
 
-  // Transfers of the edge just passed, then the effect of a reset at it
+  // Transfers and resets at an edge
   function automatic void take_edge();
     cycle_count++;
 
@@ -898,8 +898,7 @@ module chubut_dm_tb;
   longint write_taken_edge = -1;
   longint read_taken_edge  = -1;
 
-  // Returns at the drive point after an axi_clk edge, where the master may
-  // change its outputs.
+  // Drive point after an axi_clk edge
   task automatic axi_align();
     bit coming;
     do begin
@@ -931,10 +930,9 @@ module chubut_dm_tb;
     return merged;
   endfunction
 
-  // One process serves writes and one serves reads, so the handshake code
-  // exists once. A response that an AXI reset overtakes never comes, and the
-  // request returns with the abandoned flag set. Ordinary responses must come
-  // by the second axi_clk edge after the one that took the request.
+  // One process each for writes and reads keeps the build small. A response
+  // that an AXI reset overtakes never comes, so the request returns with
+  // its abandoned flag set.
   logic [7:0]  write_address  = '0;
   logic [31:0] write_data     = '0;
   logic [3:0]  write_strobe   = '0;
@@ -975,7 +973,7 @@ module chubut_dm_tb;
         taken  = coming && s_axi_awready && s_axi_wready;
         serial = axi_reset_serial;
         if (taken) begin
-          write_taken_time = $realtime + sample_lead_ns;
+          write_taken_time = $realtime + sample_ahead_ns;
           write_taken_edge = axi_cycle_count + 1;
         end
         @(drive_point);
@@ -1050,7 +1048,7 @@ module chubut_dm_tb;
         taken  = coming && s_axi_arready;
         serial = axi_reset_serial;
         if (taken) begin
-          read_taken_time = $realtime + sample_lead_ns;
+          read_taken_time = $realtime + sample_ahead_ns;
           read_taken_edge = axi_cycle_count + 1;
         end
         @(drive_point);
@@ -1154,7 +1152,7 @@ module chubut_dm_tb;
     end
   endtask
 
-  // The copies hold the row only if the commit is answered OKAY
+  // Copies hold the row only on OKAY
   task automatic write_row(input int address, input dm_row_t row, output logic [1:0] response);
     set_row_data(row);
     axi_write(TABLE_WRITE, 32'(address), 4'hF, response);
@@ -1194,8 +1192,7 @@ module chubut_dm_tb;
   // Resets
   // --------------------------------------------------------------------------
 
-  // Both edges of a pulse fall at the given fraction of a clk period after a
-  // rising edge, so they are never on an edge.
+  // Pulse edges at a fraction of the period
   task automatic core_reset_pulse(input real fraction, input int cycles);
     @(posedge clk);
     #(fraction * period_ns);
@@ -1245,8 +1242,7 @@ module chubut_dm_tb;
     axi_align();
   endtask
 
-  // Power-up: both resets asserted before the first edge, for the given
-  // clk cycles each
+  // Power-up resets
   task automatic bring_up(input int core_cycles, input int axi_cycles);
     #(0.3 * period_ns);
     core_rst_n = 1'b0;
@@ -1287,8 +1283,7 @@ module chubut_dm_tb;
         && amp_in_frames_auto == 0 && !amp_in_valid;
   endfunction
 
-  // Waits until every offered word has been taken and every expected word
-  // has left.
+  // Wait until nothing is left
   task automatic wait_drained(input int limit, input string what);
     int waited = 0;
     while (!(sources_empty() && scoreboards_empty())) begin
@@ -1304,7 +1299,7 @@ module chubut_dm_tb;
     end
   endtask
 
-  // Waits until the expected words of complete frames have all left
+  // Wait for complete frames
   task automatic wait_outputs(input int limit, input string what);
     int waited = 0;
     while (match_expected.size() > 0 || dematch_expected.size() > 0
@@ -1333,8 +1328,7 @@ module chubut_dm_tb;
     end while ((status & mask) !== value);
   endtask
 
-  // Offers a frame each way that must not be taken while the block is
-  // stopped. It is taken once the block starts again.
+  // Frames offered while stopped
   task automatic expect_ports_closed(input int cycles, input string what);
     longint payload_before   = pl_in_taken;
     longint amplitude_before = amp_in_taken;
@@ -1346,8 +1340,8 @@ module chubut_dm_tb;
     end
   endtask
 
-  // Cuts the sources back to the words that complete the open frames, as
-  // the design counts them, and waits until everything has left.
+  // Sources are cut back to the words that complete the open frames, as
+  // the design counts them, so a run can end on a frame boundary.
   task automatic finish_frames(input int limit, input string what);
     int position;
     int keep;
@@ -1366,7 +1360,7 @@ module chubut_dm_tb;
     wait_drained(limit, what);
   endtask
 
-  // Every run loads its tables and starts the block the same way
+  // Table load and start
   task automatic start_block(input dm_table_t rows, input dm_composition_t composition);
     load_table(rows);
     if (composition != first_composition) begin
@@ -1387,7 +1381,7 @@ module chubut_dm_tb;
     expect_register(ERROR_COUNT, 32'(expected), what);
   endtask
 
-  // One frame each way through every engine, to show the table contents
+  // One frame each way
   task automatic check_with_traffic(input dm_table_t rows, input dm_composition_t composition,
                                     input string what);
     use_engine_configuration(rows, composition);
@@ -1465,7 +1459,7 @@ module chubut_dm_tb;
     offer_frames(12, 12);
     wait_drained(60000, "random stalls");
 
-    // Output ports held off for long stretches
+    // Long output stalls
     set_rates(0, 0);
     source_long_gap = 0;
     sink_long_stall = 0;
@@ -1498,7 +1492,7 @@ module chubut_dm_tb;
     bring_up(8, 8);
     start_block(first_table, first_composition);
 
-    // A core reset clears ERROR_COUNT
+    // ERROR_COUNT cleared by a core reset
     planned_sequences.push_back(extra_level_sequence(2'd0));
     planned_sequences.push_back(extra_level_sequence(2'd3));
     offer_frames(0, 1);
@@ -1524,7 +1518,7 @@ module chubut_dm_tb;
                      pulse, first_input_edge));
     end
 
-    // A longer reset that STATUS can see, with a table write inside
+    // Long reset seen in STATUS
     wait_cycles(100);
     altered_root = altered_root_row(first_table, first_composition);
     set_row_data(altered_root);
@@ -1643,7 +1637,7 @@ module chubut_dm_tb;
     bring_up(8, 8);
     start_block(second_table, second_composition);
 
-    // AXI reset one word into a frame, with sources that never pause
+    // AXI reset one word into a frame
     full_rate = 1'b1;
     offer_frames(1000, 1000);
     while (pl_in_taken < 3 * FRAME_PAYLOAD_WORDS || match_inputs.size() != 1) begin
@@ -1653,7 +1647,7 @@ module chubut_dm_tb;
     fork
       axi_reset_pulse(random_fraction(), AXI_RESET_CYCLES);
       begin
-        // Presented inside the reset, taken once the gates open
+        // Presented inside the reset
         wait_cycles(2);
         fork
           axi_read(COMPOSITION, data, read_response);
@@ -1673,7 +1667,7 @@ module chubut_dm_tb;
     expect_register(TABLE_DATA_LO, marker, "write in the first cycle after an AXI reset");
     write_register(TABLE_DATA_LO, 32'h0);
 
-    // The frames in flight finish with the old configuration, then the block stops
+    // Frames in flight finish
     wait_cycles(300);
     if (pl_in_taken % FRAME_PAYLOAD_WORDS != 0 || amp_in_taken % FRAME_AMPLITUDE_WORDS != 0) begin
       fail($sformatf("stopped after %0d payload and %0d amplitude words, not at a frame boundary",
@@ -1687,7 +1681,7 @@ module chubut_dm_tb;
     expect_reset_values("registers after an AXI reset");
     expect_ports_closed(100, "after an AXI reset");
 
-    // Restart with the composition in the tables
+    // Restart
     program_composition(second_composition);
     set_enable(1'b1);
     full_rate = 1'b0;
@@ -1696,8 +1690,7 @@ module chubut_dm_tb;
     finish_frames(4000, "restart after an AXI reset");
     stop_block("stop after an AXI reset");
 
-    // An AXI reset in each cycle of a table write abandons the response,
-    // and the row is still written in every copy.
+    // AXI reset in each cycle of a table write
     original_root = second_table[root];
     altered_root  = altered_root_row(second_table, second_composition);
     for (int offset = 0; offset < 8; offset++) begin
@@ -1750,7 +1743,7 @@ module chubut_dm_tb;
       axi_fraction  = random_fraction();
       skew          = random_range(0, 2);
 
-      // An AXI access is in flight when the resets arrive
+      // AXI access in flight
       fork
         begin
           if (pulse % 2 == 0) begin
@@ -1828,7 +1821,7 @@ module chubut_dm_tb;
     expect_register(STATUS,      32'h0, "reset value");
     expect_register(ERROR_COUNT, 32'h0, "reset value");
 
-    // Every writable bit both ways, then byte strobes
+    // Writable bits and strobes
     for (int index = 0; index < 6; index++) begin
       address = writable[index];
       for (int trial = 0; trial < 4; trial++) begin
@@ -1860,7 +1853,7 @@ module chubut_dm_tb;
       expect_register(ROOT | 8'(low), 32'h155, "ROOT at an unaligned address");
     end
 
-    // Unmapped offsets and read-only registers
+    // Unmapped and read-only offsets
     for (int offset = 8'h2C; offset <= 8'hFC; offset += 4) begin
       axi_read(8'(offset), data, response);
       if (response !== SLVERR || data !== 32'h0) begin
@@ -1883,7 +1876,7 @@ module chubut_dm_tb;
     expect_register(ID, RESET_ID, "ID after a write");
     expect_register(TABLE_WRITE, 32'h0, "TABLE_WRITE read");
 
-    // A read and a write of one register taken on the same edge
+    // Read and write on one edge
     for (int index = 0; index < 6; index++) begin
       address = writable[index];
       read_register(address, values[index]);
@@ -1906,8 +1899,7 @@ module chubut_dm_tb;
     end
     program_composition(first_composition);
 
-    // Table writes while stopped, with STATUS read at each delay behind
-    // them. A read taken between acceptance and answer shows TABLE_BUSY.
+    // Table writes while stopped
     load_table(first_table);
     use_engine_configuration(first_table, first_composition);
     set_row_data(first_table[root]);
@@ -1936,7 +1928,7 @@ module chubut_dm_tb;
     end
     expect_register(STATUS, 32'h0, "STATUS after a table write");
 
-    // Table writes while running are refused and change nothing
+    // Table writes while running
     set_enable(1'b1);
     write_row(root, altered_root_row(first_table, first_composition), response);
     if (response !== SLVERR) begin
@@ -1955,7 +1947,7 @@ module chubut_dm_tb;
     end
     copy_table = first_table;
 
-    // Configuration written while running waits for the block to stop
+    // Configuration held while running
     program_composition(second_composition);
     offer_frames(2, 2);
     wait_drained(6000, "traffic after refused table writes");
@@ -1964,7 +1956,7 @@ module chubut_dm_tb;
     program_composition(first_composition);
     check_with_traffic(first_table, first_composition, "after the configuration change");
 
-    // ERROR_COUNT clears on any write, whatever its strobes
+    // ERROR_COUNT cleared by any write
     planned_sequences.push_back(extra_level_sequence(2'd1));
     check_with_traffic(first_table, first_composition, "frame with an error");
     check_error_count("error count");
@@ -2001,15 +1993,14 @@ module chubut_dm_tb;
     load_table(first_table);
     use_engine_configuration(first_table, first_composition);
 
-    // Stopped and idle: nothing is taken until ENABLE
+    // Nothing taken before ENABLE
     expect_ports_closed(100, "before ENABLE");
     set_enable(1'b1);
     wait_drained(4000, "words held before ENABLE");
     set_enable(1'b0);
     wait_status(STATUS_ACTIVE | STATUS_BUSY, 32'h0, 50, "stop after the held words");
 
-    // A single payload word, then ENABLE cleared: the frame waits for the
-    // rest of its words, which are still taken, and nothing beyond.
+    // Single payload word, then disable
     set_enable(1'b1);
     pl_in_pending = 1;
     while (match_inputs.size() == 0) begin
@@ -2038,7 +2029,7 @@ module chubut_dm_tb;
     set_enable(1'b0);
     wait_status(STATUS_ACTIVE | STATUS_BUSY, 32'h0, 50, "stop after the restart");
 
-    // The same with a single amplitude word
+    // Single amplitude word
     set_enable(1'b1);
     make_held_frame();
     offer_amplitude_words(0, 0);
@@ -2072,7 +2063,7 @@ module chubut_dm_tb;
     set_enable(1'b0);
     wait_status(STATUS_ACTIVE | STATUS_BUSY, 32'h0, 50, "stop after the second restart");
 
-    // Disable in mid-frame with sources that never pause
+    // Disable in mid-frame
     set_enable(1'b1);
     full_rate = 1'b1;
     offer_frames(1000, 1000);
@@ -2092,7 +2083,7 @@ module chubut_dm_tb;
       set_enable(1'b1);
     end
 
-    // Cleared and set again before the block has drained
+    // Quick toggles of ENABLE
     for (int trial = 0; trial < 3; trial++) begin
       wait_cycles(random_range(20, 60));
       set_enable(1'b0);
@@ -2120,7 +2111,7 @@ module chubut_dm_tb;
     start_block(first_table, first_composition);
     count = root_count(first_table, first_composition);
 
-    // Too many of each level, and the extreme walks
+    // Extra levels and extreme walks
     for (int level = 0; level < 4; level++) begin
       planned_sequences.push_back(extra_level_sequence(2'(level)));
       planned_sequences.push_back(extra_level_sequence(2'(level)));
@@ -2134,7 +2125,7 @@ module chubut_dm_tb;
     end
     planned_sequences.push_back(sequence_value);
 
-    // Valid sequences around a rank of 2^30
+    // Ranks around 2^30
     planned_sequences.push_back(value_sequence(INDEX_LIMIT - 32'd1));
     planned_sequences.push_back(value_sequence(INDEX_LIMIT));
     planned_sequences.push_back(value_sequence(32'(count - 1)));
@@ -2157,7 +2148,7 @@ module chubut_dm_tb;
     note($sformatf("%0d sequences in error expected", expected_errors));
     check_error_count("error count after invalid sequences");
 
-    // Cleared by a write of any value
+    // Clear by a write
     axi_write(ERROR_COUNT, random_word(), 4'(next_random()), response);
     if (response !== OKAY) begin
       fail($sformatf("write to ERROR_COUNT answered %0d", response));
@@ -2165,15 +2156,14 @@ module chubut_dm_tb;
     expected_errors = 0;
     check_error_count("error count after a write");
 
-    // Counting again from zero, with errors in random places
+    // Random errors
     amp_in_invalid = 25;
     offer_frames(2, 3);
     wait_drained(6000, "random invalid sequences");
     amp_in_invalid = 0;
     check_error_count("error count after random invalid sequences");
 
-    // Root rows whose counts reach 2^32 and more, which the engines must
-    // saturate as the model does
+    // Saturated root rows
     set_enable(1'b0);
     wait_status(STATUS_ACTIVE | STATUS_BUSY, 32'h0, 50, "stop before saturated rows");
     check_saturated_row(make_row(row_field(first_table[root], 1), {5'd25, 16'h8000},
@@ -2192,9 +2182,8 @@ module chubut_dm_tb;
     check_with_traffic(first_table, first_composition, "root row restored");
   endtask
 
-  // Sequences that start with each level reach every threshold of the row.
-  // Ranks up to the root count are drawn, since no index below 2^30 starts
-  // with level 2 or 3 in the default composition.
+  // Ranks are drawn up to the root count, because no index below 2^30
+  // starts with level 2 or 3 in the default composition.
   task automatic check_saturated_row(input dm_row_t row, input string what);
     longint unsigned   count = root_count(first_table, first_composition);
     logic [1:0]        response;
@@ -2239,7 +2228,7 @@ module chubut_dm_tb;
     copy_table         = '0;
     use_engine_configuration(first_table, first_composition);
 
-    // The document's reset values are those of the default composition
+    // Document and model agree
     if (composition_word(first_composition) !== RESET_COMPOSITION
         || root_word(first_composition) !== RESET_ROOT
         || weight_word(first_composition, 0) !== RESET_WEIGHT01
