@@ -39,6 +39,38 @@ name = "shift"
 sdc  = ["flow/top/chubut_dm_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Budgets of ports that the limits leave open
+# ----------------------------------------------------------------------------
+
+[timing]
+# The reset bound is one cycle of clk in each mode, so 10 ns in shift.
+max_delay_ns = 10.0
+
+# The chip's clock controller launches axi_clk_en from clk, and the AXI clock
+# gate must take it with the same margin as a north input.
+[[timing.port]]
+name     = ["axi_clk_en"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+# Scan ports are static in func; half the core period keeps them timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion at a two-flop synchronizer of each domain"
+
+# ----------------------------------------------------------------------------
 # Benches
 # ----------------------------------------------------------------------------
 
