@@ -32,6 +32,30 @@ name = "shift"
 sdc  = ["flow/partition/dm_partition_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top takes 70% of the period on every registered partition port. The
+# minimum delays cover the nearest partition to the hub at the fast corner
+# (the specification, Section 7.2).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.014, 0.875]
+output_ns = [-0.05, 0.875]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
 # Benches
 # ----------------------------------------------------------------------------
 
