@@ -73,15 +73,15 @@ stand back to back. Matcher and dematcher of one pair are neighbours, and
 pair 0 is nearest the pins. The columns are given in the following table,
 with x measured from the die's west edge.
 
-===========  ======================  ===============  ======================
-Column       Engine                  Banks 0 and 1    Banks 2 and 3
-                                     (MY, origin x)   (R0, origin x)
-===========  ======================  ===============  ======================
-1            ``g_engine[0]`` matcher   16.200 um        43.598 um
-2            ``g_engine[0]`` dematcher 60.372 um        87.770 um
-3            ``g_engine[1]`` matcher   104.490 um       131.888 um
-4            ``g_engine[1]`` dematcher 148.662 um       176.060 um
-===========  ======================  ===============  ======================
+======  ==============================  ==============  ==============
+Column  Engine                          Banks 0 and 1   Banks 2 and 3
+                                        (MY, origin x)  (R0, origin x)
+======  ==============================  ==============  ==============
+1       ``g_engine[0]`` matcher         16.200 um       43.598 um
+2       ``g_engine[0]`` dematcher       60.372 um       87.770 um
+3       ``g_engine[1]`` matcher         104.490 um      131.888 um
+4       ``g_engine[1]`` dematcher       148.662 um      176.060 um
+======  ==============================  ==============  ==============
 
 Banks 0 and 2 are the upper banks and banks 1 and 3 the lower ones. Bank
 origins lie on the M4 track pitch (48 nm) in y, so every SRAM pin is on a
@@ -195,25 +195,25 @@ it are cut before taps are inserted, so no cell lies inside it.
 Each group of top ports lines up with the part of the die that it serves, as
 given in the following table. Positions are pin centres along the edge.
 
-=====  ======================================  =====  =====  =======  ====================
-Edge   Ports, in order along the edge           Pins   Layer  Pitch    Span (um)
-=====  ======================================  =====  =====  =======  ====================
-north  ``pl_in_*`` then ``pl_out_*``,            68     M5     0.192    x 218.46 to 231.32,
-       west to east                                                   on the spine
-south  ``amp_in_*`` then ``amp_out_*``,          68     M5     0.192    x 218.46 to 231.32,
-       west to east                                                   on the spine
-east   ``s_axi_r*``, ``ar*``, ``b*``, ``w*``,    98     M4     0.096    y 230.51 to 239.82,
-       ``aw*``, south to north                                        the e2 to e3 channel
-west   ``scan_out``, ``axi_rst_n``,              38     M4     0.192    y 218.65 to 225.76,
-       ``axi_clk_en``, ``clk``, ``core_rst_n``,                       the keep-out gap
+=====  ===========================================  ====  =====  ========  =====================
+Edge   Ports, in order along the edge               Pins  Layer  Pitch     Span (um)
+=====  ===========================================  ====  =====  ========  =====================
+north  ``pl_in_*`` then ``pl_out_*``, west to east  68    M5     0.192 um  x 218.46 to 231.32
+south  ``amp_in_*`` then ``amp_out_*``, west to     68    M5     0.192 um  x 218.46 to 231.32
+       east
+east   ``s_axi_r*``, ``ar*``, ``b*``, ``w*``,       98    M4     0.096 um  y 230.51 to 239.82
+       ``aw*``, south to north
+west   ``scan_out``, ``axi_rst_n``,                 38    M4     0.192 um  y 218.65 to 225.76
+       ``axi_clk_en``, ``clk``, ``core_rst_n``,
        ``test_mode``, ``scan_en``, ``scan_in``,
        south to north
-=====  ======================================  =====  =====  =======  ====================
+=====  ===========================================  ====  =====  ========  =====================
 
-The AXI wires reach the register file through the channel between
-``u_part_e2`` and ``u_part_e3``. The clock, reset and scan wires reach the
-hub through the keep-out gap and the 2.55 um that the keep-out leaves above
-and below it.
+The north and south pins lie on the spine. The east pins lie in the channel
+between ``u_part_e2`` and ``u_part_e3``, through which the AXI wires reach the
+register file, and the west pins in the keep-out gap. The clock, reset and
+scan wires reach the hub through that gap and the 2.55 um that the keep-out
+leaves above and below it.
 
 3.4 Power grid and layers
 -------------------------
@@ -249,15 +249,15 @@ The clocks of both modes are given in the following table. Every clock has
 40 ps of setup and 10 ps of hold uncertainty, and cells and wires carry 5%
 early and late derates, the SRAM 10% on its delays and setup times.
 
-=========  ======  ====================================  ==========================
-Mode       Clock   Source                                Period
-=========  ======  ====================================  ==========================
-``func``   clk     port ``clk``                          1,250 ps
-``func``   axi_clk ``GCLK`` of the ICG in                2,500 ps, edges 1, 2 and 5
-                   ``u_axi_clock_gate``                  of ``clk``
-``shift``  clk     port ``clk``                          10,000 ps
-``shift``  axi_clk ``GCLK`` of the same ICG              10,000 ps, follows ``clk``
-=========  ======  ====================================  ==========================
+=========  ===========  ================================  ==============================
+Mode       Clock        Source                            Period
+=========  ===========  ================================  ==============================
+``func``   ``clk``      port ``clk``                      1,250 ps
+``func``   ``axi_clk``  ``GCLK`` of the ICG in            2,500 ps, edges 1, 2 and 5 of
+                        ``u_axi_clock_gate``              ``clk``
+``shift``  ``clk``      port ``clk``                      10,000 ps
+``shift``  ``axi_clk``  ``GCLK`` of the same ICG          10,000 ps, follows ``clk``
+=========  ===========  ================================  ==============================
 
 In ``shift`` the AXI gate is held open by ``test_mode``. OpenSTA passes no
 edge through a gate whose enable is held, so the gate's output gets a clock
@@ -311,20 +311,20 @@ with the partition's slow and fast views written from the placed partition.
 =================================  ==============  ==============
 Figure                             Partition       Top
 =================================  ==============  ==============
-Standard cells at synthesis        15,600          10,503
+Standard cells at synthesis        15,600          10,407
 Flops at synthesis                 2,382           2,073
-Placed standard cells              15,715          11,265
-Setup WNS, TNS                     +208 ps, 0      +108 ps, 0
-Hold WNS at FF                     -16.5 ps        +8.9 ps
-SLVT share of placed cells         8.5%            9.9%
+Placed standard cells              15,715          11,197
+Setup WNS, TNS                     +208 ps, 0      +133 ps, 0
+Hold WNS at FF                     -16.5 ps        +13.5 ps
+SLVT share of placed cells         8.5%            8.7%
 =================================  ==============  ==============
 
 The worst partition paths are the registered outputs, whose 875 ps budget
 leaves 375 ps for the clock to output and the output buffer. The worst
 internal path runs from the matcher's threshold choice to the chip enable of
 a bank, 16 cells and 921 ps with 234 ps of slack. The worst top paths are
-the south inputs, ``amp_in_valid`` into the south port registers with 560 ps
-outside.
+the south inputs with 560 ps outside, ``amp_out_ready`` into the skid
+registers of the south port (8 cells, 133 ps of slack).
 
 6 Checks
 ========
