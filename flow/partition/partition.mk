@@ -1,0 +1,121 @@
+# ==============================================================================
+# partition.mk : partition flow stages, views and checks
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------------------
+
+RTL_FILES      := $(addprefix $(FLOW_ROOT)/,$(filter %.sv,$(shell cat $(FLOW_ROOT)/rtl/files.f)))
+PART_RTL       ?= $(filter $(FLOW_ROOT)/rtl/common/% $(FLOW_ROOT)/rtl/partition/%,$(RTL_FILES))
+PART_WORK      ?= $(FLOW_BUILD)/partition
+PART_RESULTS    = $(PART_WORK)/results/asap7/dm_partition/base
+PART_CONFIG     = $(FLOW_ROOT)/flow/partition/config.mk
+PART_ORFS       = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) VERILOG_FILES="$(PART_RTL)"
+
+PART_SETTINGS   = $(PART_CONFIG) $(FLOW_ROOT)/flow/common/asap7.mk
+PART_FLOORPLAN  = $(FLOW_ROOT)/flow/partition/macro_place.tcl \
+                  $(FLOW_ROOT)/flow/partition/pins.tcl \
+                  $(FLOW_ROOT)/flow/partition/pdn.tcl \
+                  $(FLOW_ROOT)/flow/common/scan_swap.tcl
+
+.PHONY: part-synth part-floorplan part-place part-report part-abstract
+
+part-synth: $(PART_RESULTS)/1_synth.odb
+part-floorplan: $(PART_RESULTS)/2_floorplan.odb
+part-place: $(PART_RESULTS)/3_place.odb $(PART_WORK)/place_report.txt
+part-report: $(PART_WORK)/place_report.txt
+
+# Sign-off reads the netlist under the stage's name, 1_synth.v.
+$(PART_RESULTS)/1_synth.odb: $(PART_RTL) $(FLOW_ROOT)/flow/partition/dm_partition.sdc $(PART_SETTINGS)
+	$(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_synth.v
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_FLOORPLAN)
+	$(PART_ORFS) do-floorplan
+
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb
+	$(PART_ORFS) do-place
+
+$(PART_WORK)/place_report.txt: $(PART_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/common/place_report.tcl
+	$(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/place_report.tcl \
+	  PLACE_REPORT=$@ run
+
+# ------------------------------------------------------------------------------
+# Partition checks in CI
+# ------------------------------------------------------------------------------
+
+# CI runs every partition step through global placement afresh, whatever is
+# in the work area, then holds the database to both SDCs.
+CI_DB           = $(PART_RESULTS)/3_3_place_gp.odb
+CI_CHECK        = $(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_checks.tcl CHECK_DB=$(CI_DB)
+
+.PHONY: ci-part-gpl ci-part-checks
+
+ci-part-gpl:
+	$(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_synth.v
+	$(PART_ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) -f $(FLOW_MAKEFILE) ci-part-checks
+
+ci-part-checks:
+	$(CI_CHECK) CHECK_SDC=$(FLOW_ROOT)/flow/partition/dm_partition.sdc RUN_LOG_NAME_STEM=ci_func run
+	$(CI_CHECK) CHECK_SDC=$(FLOW_ROOT)/flow/partition/dm_partition_shift.sdc RUN_LOG_NAME_STEM=ci_shift run
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_CHECK     = $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+PART_SETTINGS_ORDER = $(FLOW_ROOT)/flow/common/asap7.mk $(PART_CONFIG)
+CASES               = $(FLOW_ROOT)/tests/cases
+
+.PHONY: check-floorplan check-floorplan-part check-floorplan-self-test test-checks
+
+# CI holds the database of its own run to the floorplan, and shows that each
+# bad input is caught.
+check-floorplan:
+	env CHECK_LEVEL=partition CHECK_DB=$(CI_DB) CHECK_SETTINGS="$(PART_SETTINGS_ORDER)" $(FLOORPLAN_CHECK)
+
+check-floorplan-self-test: test-checks
+
+check-floorplan-part: $(PART_RESULTS)/3_place.odb
+	env CHECK_LEVEL=partition CHECK_DB=$< CHECK_SETTINGS="$(PART_SETTINGS_ORDER)" $(FLOORPLAN_CHECK)
+
+# Each bad input must make its check fail, and fail for the planted fault.
+test-checks: $(CI_DB)
+	mkdir -p $(FLOW_BUILD)/tests
+	! env CHECK_LEVEL=partition CHECK_DB=$< \
+	  CHECK_SETTINGS="$(PART_SETTINGS_ORDER) $(CASES)/floorplan_wrong_layer.mk" \
+	  $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/tests/wrong_layer.log 2>&1
+	grep -q "FAIL: MAX_ROUTING_LAYER is M7" $(FLOW_BUILD)/tests/wrong_layer.log
+	env GOOD_DB=$< BAD_DB=$(FLOW_BUILD)/tests/moved_pin.odb $(OPENROAD) $(CASES)/floorplan_moved_pin.tcl
+	! env CHECK_LEVEL=partition CHECK_DB=$(FLOW_BUILD)/tests/moved_pin.odb CHECK_SETTINGS="$(PART_SETTINGS_ORDER)" \
+	  $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/tests/moved_pin.log 2>&1
+	grep -q "FAIL: pin idx_valid on the north edge" $(FLOW_BUILD)/tests/moved_pin.log
+	! $(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_checks.tcl CHECK_DB=$< \
+	  CHECK_SDC=$(CASES)/sdc_unmatched_port.sdc RUN_LOG_NAME_STEM=ci_bad_sdc run \
+	  > $(FLOW_BUILD)/tests/unmatched_port.log 2>&1
+	grep -q "FAIL: .*port 'idx_ready' not found" $(FLOW_BUILD)/tests/unmatched_port.log
+	@echo "every bad input was caught"
+
+# ------------------------------------------------------------------------------
+# Partition views for the top
+# ------------------------------------------------------------------------------
+
+# Views come from the placed partition until it is routed, one corner to a
+# session.
+PART_VIEW_SOURCE ?= 3_place
+PART_VIEWS        = $(PART_WORK)/abstract
+PART_VIEW_FILES   = $(PART_VIEWS)/dm_partition.lef $(PART_VIEWS)/dm_partition_slow.lib \
+                    $(PART_VIEWS)/dm_partition_typical.lib $(PART_VIEWS)/dm_partition_fast.lib
+PART_VIEW_RUN     = $(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/partition/write_views.tcl \
+                      VIEW_SOURCE=$(PART_VIEW_SOURCE) VIEW_DIR=$(PART_VIEWS)
+
+part-abstract: $(PART_VIEW_FILES)
+
+$(PART_VIEW_FILES) &: $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb $(FLOW_ROOT)/flow/partition/write_views.tcl
+	$(PART_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
+	$(PART_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	$(PART_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
+
