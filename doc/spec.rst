@@ -37,7 +37,7 @@ Throughput                 12.8 G amplitudes/s in each direction
 Partitions                 8, each with 2 matchers and 2 dematchers
 Table copies               32, each 1,024 rows of 64 bits in four macros
 SRAM macros                128 ``fakeram_256x64``
-Cells (placement runs)     15,715 per partition, 11,265 in the spine, 137,000 in all
+Cells (placement runs)     15,715 per partition, 11,197 in the spine, 136,917 in all
 Die                        449.82 x 444.42 um (Section 8.4)
 =========================  ===================================================
 
