@@ -44,7 +44,7 @@ step model_check            make --no-print-directory model-check
 step model_check_bad_table  make --no-print-directory model-check-bad
 step partition_unit         make --no-print-directory unit
 step signoff_top_function   signoff_step build/ci/top_function \
-    signoff/chubut_dm.toml --only lock,design,bench,mutants --out build/signoff/ci_chubut_dm
+    signoff/chubut_dm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_chubut_dm
 step signoff_part_function  signoff_step build/ci/part_function \
     signoff/dm_partition.toml --only lock,design --out build/signoff/ci_dm_partition
 

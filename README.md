@@ -51,7 +51,7 @@ one, and the design is neither padded nor cut.
 
 It runs `scripts/ci.sh`: the reference model check and its deliberate
 failure, the partition unit bench, `signoff run signoff/chubut_dm.toml --only
-lock,design,bench,mutants`, the transit check and its self-test, the
+lock,design,bench,coverage,mutants`, the transit check and its self-test, the
 partition flow through global placement with its constraint, macro and
 supply checks, `signoff run --early` on both levels, and the floorplan check
 with its bad inputs. It ends with a line `ci: N passed, N failed`.
