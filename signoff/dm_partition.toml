@@ -20,6 +20,17 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The layout alone has the chains, so equivalence compares functional mode.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "two scan chains are stitched by location after global placement; each scan_out is gated by scan_en and stays 0 in func, as the RTL ties it"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# write_views.tcl : partition abstract and timing view of one corner
+# write_views.tcl : partition hand-off views of one corner
 # ==============================================================================
 
 # The view is written from the committed SDC without port drivers, because
@@ -10,16 +10,53 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
+set corner $::env(CORNERS)
+set name   $::env(DESIGN_NAME)
+set views  $::env(VIEW_DIR)
+set spef   $views/$name.spef
+set routed [string match 6_* $::env(VIEW_SOURCE)]
+file mkdir $views
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The kit has one extraction rule set, so the slow session extracts and the
+# other corners read its SPEF.
+if {!$routed} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} elseif {$corner eq "slow"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+} else {
+  read_spef $spef
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
 set ::env(BLOCK_VIEWS) 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set ::clock_tree_built $routed
+read_sdc $::env(PART_DIR)/dm_partition.sdc
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
 
 set_clock_latency -source 0 [all_clocks]
-file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) \
-  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 
-if {$::env(CORNERS) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
+  write_verilog -remove_cells [find_physical_only_masters] $views/$name.v
+  file copy -force $::env(PART_DIR)/dm_partition.sdc $views/${name}.sdc
+  file copy -force $::env(PART_DIR)/dm_partition_shift.sdc $views/${name}_shift.sdc
 }

@@ -1,0 +1,9 @@
+# ==============================================================================
+# dm_partition_flow.sdc : flow constraints, functional with scan enable free
+# ==============================================================================
+
+source $::env(PART_DIR)/dm_partition.sdc
+
+# The flow leaves scan_en free, so that placement buffers its net and hold
+# repair also sees the chain paths. Sign-off holds it at 0 or 1 in each mode.
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,33 @@
+# ==============================================================================
+# pre_cts.tcl : bank clock gates off the tree, clock wire estimate
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Bank clock gates
+# ------------------------------------------------------------------------------
+
+# The tree builder takes a clock gate that drives a bank for a macro sink and
+# balances it on a tree of its own, which spread the flops from 171 to 400 ps.
+# The gates are therefore taken off the clock net here and hung on the built
+# register tree afterwards. Each is sized up first, because an ICGx1 takes
+# 150 ps to drive the 25 fF of a bank clock pin.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set ::bank_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  lappend ::bank_gates [list [$inst getName] [[$clock_pin getNet] getName]]
+  $inst swapMaster $gate_master
+  $clock_pin disconnect
+}
+utl::info FLW 950 "[llength $::bank_gates] bank clock gates taken off the clock net"
+
+# ------------------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 mohm/um. The tree is routed on the
+# upper layers, so it is built and repaired with M5 figures.
+set_wire_rc -clock -layer M5
