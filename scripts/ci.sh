@@ -46,7 +46,7 @@ step partition_unit         make --no-print-directory unit
 step signoff_top_function   signoff_step build/ci/top_function \
     signoff/chubut_dm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_chubut_dm
 step signoff_part_function  signoff_step build/ci/part_function \
-    signoff/dm_partition.toml --only lock,design --out build/signoff/ci_dm_partition
+    signoff/dm_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dm_partition
 
 # ----------------------------------------------------------------------------
 # Structure
