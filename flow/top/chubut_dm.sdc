@@ -31,9 +31,12 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ------------------------------------------------------------------------------
 
-# Functional mode: scan shift and the clock-gate test enable are off.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan shift and the clock-gate test enable are off. The
+# flow leaves both free, so that hold is repaired on the scan chains too.
+if {![info exists ::env(FLOW_SCAN_PATHS_TIMED)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # ------------------------------------------------------------------------------
 # Port electrical

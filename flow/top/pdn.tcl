@@ -14,7 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M5 and M6 serve the top-level cells and stop at the partitions, whose own
 # M5 and M6 lie below. M7 to M9 run over everything, and the supply pins are
-# the M9 straps that the bumps land on.
+# the M9 straps that the bumps land on. The M9 pitch of 10 um puts a strap of
+# each rail under the centre of every bump of that rail, with the bumps of a
+# rail 50 um apart and those of the other rail 25 um off in x and y.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -23,7 +25,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

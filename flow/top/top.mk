@@ -10,35 +10,109 @@ TOP_RTL        ?= $(filter $(FLOW_ROOT)/rtl/common/% $(FLOW_ROOT)/rtl/top/%,$(RT
 TOP_WORK       ?= $(FLOW_BUILD)/top
 TOP_RESULTS     = $(TOP_WORK)/results/asap7/chubut_dm/base
 TOP_CONFIG      = $(FLOW_ROOT)/flow/top/config.mk
+PART_GDS_FILE  ?= $(PART_WORK)/results/asap7/dm_partition/base/6_final.gds
 TOP_ORFS        = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) VERILOG_FILES="$(TOP_RTL)" \
-                    PART_VIEWS=$(PART_VIEWS)
+                    PART_VIEWS=$(PART_VIEWS) PART_GDS=$(PART_GDS_FILE)
 
+TOP_DIR_SCRIPTS = $(FLOW_ROOT)/flow/top
 TOP_SETTINGS    = $(TOP_CONFIG) $(FLOW_ROOT)/flow/common/asap7.mk
-TOP_FLOORPLAN   = $(FLOW_ROOT)/flow/top/partition_place.tcl \
-                  $(FLOW_ROOT)/flow/top/pins.tcl \
-                  $(FLOW_ROOT)/flow/top/pdn.tcl \
-                  $(FLOW_ROOT)/flow/common/scan_swap.tcl
 TOP_SETTINGS_ORDER = $(FLOW_ROOT)/flow/common/asap7.mk $(TOP_CONFIG)
 
-.PHONY: top-synth top-floorplan top-place top-report check-floorplan-top
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# Each stage depends on a stamp of the content of its scripts and settings,
+# which is rewritten only when that content changes, so a fresh checkout or
+# a touched file does not start the flow again. Comment lines of scripts and
+# settings are left out of the stamp.
+TOP_STAMPS      = $(TOP_WORK)/stamps
+
+# Synthesis and the floorplan take the partition's size and pins from its
+# LEF. Its timing decides the tree and the repairs after it, so the Liberty
+# views count from there.
+TOP_STAGE_synth     = $(TOP_RTL) $(FLOW_ROOT)/flow/top/chubut_dm.sdc $(TOP_SETTINGS) $(PART_VIEWS)/dm_partition.lef
+TOP_STAGE_floorplan = $(TOP_DIR_SCRIPTS)/partition_place.tcl $(TOP_DIR_SCRIPTS)/pins.tcl \
+                      $(TOP_DIR_SCRIPTS)/pdn.tcl $(FLOW_ROOT)/flow/common/scan_swap.tcl
+TOP_STAGE_place     = $(TOP_DIR_SCRIPTS)/pre_global_place.tcl $(TOP_DIR_SCRIPTS)/scan_stitch.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl
+TOP_STAGE_cts       = $(TOP_DIR_SCRIPTS)/pre_cts.tcl $(TOP_DIR_SCRIPTS)/post_cts.tcl $(TOP_DIR_SCRIPTS)/clock_balance.tcl $(filter %.lib,$(PART_VIEW_FILES))
+TOP_STAGE_grt       =
+TOP_STAGE_route     =
+TOP_STAGE_final     = $(TOP_DIR_SCRIPTS)/final_rc.tcl
+TOP_STAGE_gds       = $(PART_GDS_FILE)
+
+.PHONY: top-stamps-force
+$(TOP_STAMPS)/%.sha1: top-stamps-force
+	@mkdir -p $(TOP_STAMPS)
+	@for file in $(TOP_STAGE_$*); do \
+	  test -r $$file || { echo "FAIL: $$file is missing" >&2; exit 1; }; \
+	  case $$file in \
+	    *.tcl|*.mk|*.sdc) grep -v '^[[:space:]]*#' $$file | sha1sum ;; \
+	    *) sha1sum < $$file ;; \
+	  esac; \
+	done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: top-synth top-floorplan top-place top-report top-cts top-grt top-route top-final top-gds \
+        top-clock-report check-floorplan-top
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/place_report.txt
 top-report: $(TOP_WORK)/place_report.txt
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+top-gds: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(FLOW_ROOT)/flow/top/chubut_dm.sdc $(TOP_SETTINGS) $(PART_VIEW_FILES)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha1
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha1
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha1
 	$(TOP_ORFS) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha1
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha1
+	$(TOP_ORFS) do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha1
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The partition's GDS is merged into the top's, so a new partition layout
+# needs only a new stream.
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha1
+	$(TOP_ORFS) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/gds.sha1
+	$(TOP_ORFS) do-gds
 
 $(TOP_WORK)/place_report.txt: $(TOP_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/common/place_report.tcl
 	$(TOP_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/place_report.tcl PLACE_REPORT=$@ run
+
+# ------------------------------------------------------------------------------
+# Clock balance
+# ------------------------------------------------------------------------------
+
+# One session a corner, since with both loaded a generated clock's latency
+# mixes them.
+TOP_CLOCK_STAGE ?= 4_cts
+TOP_CLOCK_RUN    = $(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/clock_report.tcl CLOCK_STAGE=$(TOP_CLOCK_STAGE)
+
+top-clock-report: $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb $(TOP_DIR_SCRIPTS)/clock_report.tcl
+	$(TOP_CLOCK_RUN) CORNERS=slow CLOCK_REPORT=$(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_slow.txt RUN_LOG_NAME_STEM=clock_slow run
+	$(TOP_CLOCK_RUN) CORNERS=fast CLOCK_REPORT=$(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_fast.txt RUN_LOG_NAME_STEM=clock_fast run
+	cat $(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_slow.txt $(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_fast.txt
 
 check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 	env CHECK_LEVEL=top CHECK_DB=$< CHECK_SETTINGS="$(TOP_SETTINGS_ORDER)" $(FLOORPLAN_CHECK)
@@ -53,3 +127,17 @@ test-checks-top: $(TOP_RESULTS)/3_place.odb
 	grep -q "FAIL: channel of 14.18 um between u_part_e3 and u_part_e4" $(FLOW_BUILD)/tests/moved_partition.log
 	grep -q "FAIL: u_part_w1 is R0, the plan has MY" $(FLOW_BUILD)/tests/moved_partition.log
 	@echo "every bad top input was caught"
+# ------------------------------------------------------------------------------
+# Bump feed points
+# ------------------------------------------------------------------------------
+
+# Writes the [power] table of signoff/chubut_dm.toml from the final grid.
+# The table in the configuration must equal it.
+TOP_BUMPS = $(TOP_WORK)/bumps/power.toml
+
+.PHONY: top-bumps
+
+top-bumps: $(TOP_RESULTS)/6_final.odb $(TOP_DIR_SCRIPTS)/bump_sources.tcl
+	mkdir -p $(dir $(TOP_BUMPS))
+	env BUMP_DB=$< BUMP_TOML=$(TOP_BUMPS) $(OPENROAD) $(TOP_DIR_SCRIPTS)/bump_sources.tcl
+	sed -n '/^\[power\]/,$$p' $(FLOW_ROOT)/signoff/chubut_dm.toml | diff -q - $(TOP_BUMPS)

@@ -1,0 +1,137 @@
+# ==============================================================================
+# clock_balance.tcl : partition clock pins delayed to the hub registers
+# ==============================================================================
+
+# The tree builder puts the partitions on a macro tree of their own and
+# balances it against the register tree only roughly. Where the latest
+# partition is clocked late against the mean of the hub registers, buffers go
+# in front of the register tree's root until it is within the margin at the
+# slow corner. A partition that is then early gets buffers in front of its
+# clk pin.
+set margin_ps   10.0
+set buffer_cell BUFx2_ASAP7_75t_L
+set root_cell   BUFx24_ASAP7_75t_L
+set max_buffers 24
+
+proc view_midpoint {view} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set total 0.0
+  foreach side {min max} {
+    set pattern [format {pin\("clk"\).*?%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 981 "no ${side}_clock_tree_path on clk in $view"
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2}]
+}
+
+set inside [dict create \
+  slow [view_midpoint $::env(BLOCK_SLOW_VIEWS)] \
+  fast [view_midpoint $::env(BLOCK_FAST_VIEWS)]]
+
+# Mean latency of the hub registers, in ps, for each corner.
+proc hub_means {} {
+  set sums {}
+  set counts {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $pins {
+      if {![string match u_hub.* [get_full_name $pin]]} continue
+      dict for {corner time} $corners {
+        dict incr counts $corner
+        dict lappend sums $corner [expr {$time * 1e12}]
+      }
+    }
+  }
+  return [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [dict get $counts $corner]} }]
+}
+
+# Offset of a partition's registers from the hub mean, in ps, per corner.
+proc offsets {name hub inside} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name/clk]
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
+  set result {}
+  dict for {corner time} $arrivals {
+    dict set result $corner [expr {$time * 1e12 + [dict get $inside $corner] - [dict get $hub $corner]}]
+  }
+  return $result
+}
+
+proc report_offsets {label name offsets} {
+  set text {}
+  dict for {corner value} $offsets { lappend text [format "%s %+.1f ps" $corner $value] }
+  utl::info FLW 982 "$label $name: [join $text {, }]"
+}
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+set instances {}
+foreach inst [get_cells u_part_*] {
+  lappend instances [get_full_name $inst]
+}
+set instances [lsort $instances]
+
+proc latest {instances inside} {
+  set hub [hub_means]
+  set late -1e9
+  foreach name $instances {
+    set late [expr {max($late, [dict get [offsets $name $hub $inside] slow])}]
+  }
+  return $late
+}
+
+# ------------------------------------------------------------------------------
+# Register tree root
+# ------------------------------------------------------------------------------
+
+set root_net [[ord::get_db_block] findNet clk_regs]
+set added 0
+set late [latest $instances $inside]
+utl::info FLW 984 [format "latest partition %+.1f ps against the hub registers" $late]
+while {$root_net ne "NULL" && $late > $margin_ps && $added < $max_buffers} {
+  set root [[$root_net getFirstOutput] getInst]
+  lassign [[$root findITerm A] getAvgXY] found x y
+  insert_buffer -buffer_cell $root_cell -load_pins [get_pins [$root getName]/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_root_delay -net_name clock_root_delay
+  incr added
+  estimate_parasitics -placement
+  set late [latest $instances $inside]
+}
+if {$added} {
+  utl::info FLW 985 [format "%d buffers ahead of the register tree, latest partition %+.1f ps" $added $late]
+}
+
+# ------------------------------------------------------------------------------
+# Early partitions
+# ------------------------------------------------------------------------------
+
+set hub [hub_means]
+foreach name $instances {
+  set offset [offsets $name $hub $inside]
+  report_offsets "before" $name $offset
+  set added 0
+  while {[dict get $offset slow] < -$margin_ps && $added < $max_buffers} {
+    set pin [get_pins $name/clk]
+    set iterm [[ord::get_db_block] findITerm $name/clk]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    incr added
+    estimate_parasitics -placement
+    set offset [offsets $name $hub $inside]
+  }
+  if {$added} {
+    report_offsets "after $added buffers" $name $offset
+  }
+  if {[dict get $offset slow] > $margin_ps} {
+    utl::warn FLW 983 [format "%s is clocked %.1f ps after the hub registers" $name [dict get $offset slow]]
+  }
+}

@@ -1,0 +1,9 @@
+# ==============================================================================
+# final_rc.tcl : M8 and M9 resistance for the final drop analysis
+# ==============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report (PSM-0021). The values are those of the extraction
+# rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
