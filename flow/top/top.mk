@@ -141,3 +141,17 @@ top-bumps: $(TOP_RESULTS)/6_final.odb $(TOP_DIR_SCRIPTS)/bump_sources.tcl
 	mkdir -p $(dir $(TOP_BUMPS))
 	env BUMP_DB=$< BUMP_TOML=$(TOP_BUMPS) $(OPENROAD) $(TOP_DIR_SCRIPTS)/bump_sources.tcl
 	sed -n '/^\[power\]/,$$p' $(FLOW_ROOT)/signoff/chubut_dm.toml | diff -q - $(TOP_BUMPS)
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+
+# make top-stage-report REPORT_STAGE=5_1_grt
+REPORT_STAGE ?= 4_cts
+
+.PHONY: top-stage-report
+
+top-stage-report: $(TOP_RESULTS)/$(REPORT_STAGE).odb $(TOP_DIR_SCRIPTS)/stage_report.tcl
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/stage_report.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  STAGE_REPORT=$(TOP_WORK)/report_$(REPORT_STAGE).txt RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) run
+	cat $(TOP_WORK)/report_$(REPORT_STAGE).txt
