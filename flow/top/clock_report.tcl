@@ -89,7 +89,9 @@ puts $report [format "%-12s %9s %9s %9s %10s" instance pin inside total "vs hub"
 set worst 0.0
 set instances {}
 foreach inst [get_cells u_part_*] {
-  lappend instances [get_full_name $inst]
+  if {[get_property $inst ref_name] eq "dm_partition"} {
+    lappend instances [get_full_name $inst]
+  }
 }
 foreach name [lsort $instances] {
   set pin  [get_pins $name/clk]
