@@ -45,31 +45,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Registers that launch to an output or capture from an input, the clock,
-# scan and mode pins aside.
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[regexp {^(clk|scan_en|test_mode|scan_in)} [get_full_name $port]]} continue
-  lappend data_inputs $port
-}
-set port_flops {}
-foreach pin [all_fanout -from $data_inputs -endpoints_only -flat] {
-  dict set port_flops [get_full_name [$pin instance]] 1
-}
-foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {[$pin is_top_level_port]} continue
-  dict set port_flops [get_full_name [$pin instance]] 1
-}
-dict set sinks port_flop {}
-foreach name [dict keys $port_flops] {
-  if {"$name/CLK" in [dict get $sinks flop]} {
-    dict lappend sinks port_flop "$name/CLK"
-  }
-}
-
 # ------------------------------------------------------------------------------
 # Arrivals
 # ------------------------------------------------------------------------------
+
+# The arrivals exist only once timing has been updated.
+report_worst_slack -max
+report_worst_slack -min
 
 # Each sink's latency is midway between its early and late arrival of the
 # rising edge, as the sign-off port budgets count it.
@@ -122,8 +104,7 @@ lassign [dict get $figures flop] flop_low flop_mean flop_high
 set all_low  [expr {min($flop_low, [lindex [dict get $figures sram] 0])}]
 set all_high [expr {max($flop_high, [lindex [dict get $figures sram] 2])}]
 
-emit [format "FIGURE clock_insertion_%s_ps %.1f" $corner [lindex [dict get $figures port_flop] 1]]
-emit [format "FIGURE clock_insertion_flops_%s_ps %.1f" $corner $flop_mean]
+emit [format "FIGURE clock_insertion_%s_ps %.1f" $corner $flop_mean]
 emit [format "FIGURE clock_skew_flops_%s_ps %.1f" $corner [expr {$flop_high - $flop_low}]]
 emit [format "FIGURE clock_skew_sinks_%s_ps %.1f" $corner [expr {$all_high - $all_low}]]
 emit [format "FIGURE clock_sram_offset_%s_ps %.1f" $corner [expr {[lindex [dict get $figures sram] 1] - $flop_mean}]]

@@ -14,32 +14,71 @@ PART_CONFIG     = $(FLOW_ROOT)/flow/partition/config.mk
 PART_ORFS       = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) VERILOG_FILES="$(PART_RTL)"
 
 PART_SETTINGS   = $(PART_CONFIG) $(FLOW_ROOT)/flow/common/asap7.mk
+PART_SDC        = $(FLOW_ROOT)/flow/partition/dm_partition.sdc \
+                  $(FLOW_ROOT)/flow/partition/dm_partition_flow.sdc
 PART_FLOORPLAN  = $(FLOW_ROOT)/flow/partition/macro_place.tcl \
                   $(FLOW_ROOT)/flow/partition/pins.tcl \
                   $(FLOW_ROOT)/flow/partition/pdn.tcl \
                   $(FLOW_ROOT)/flow/common/scan_swap.tcl
 
-.PHONY: part-synth part-floorplan part-place part-report part-abstract
+# ------------------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its scripts or settings changes. Each
+# stamp holds their checksums and is rewritten only when one differs, so that
+# a new date alone starts nothing.
+PART_STAMPS       = $(PART_WORK)/stamps
+PART_STAGE_place  = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/common/scan_stitch.tcl \
+                    $(FLOW_ROOT)/flow/common/connect_supplies.tcl
+PART_STAGE_cts    = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/partition/pre_cts.tcl \
+                    $(FLOW_ROOT)/flow/partition/post_cts.tcl
+PART_STAGE_route  = $(PART_SETTINGS)
+PART_STAGE_final  = $(PART_SETTINGS)
+
+.PHONY: part-stamp-always
+
+$(PART_STAMPS)/%.md5: part-stamp-always
+	@mkdir -p $(@D)
+	@md5sum $(PART_STAGE_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: part-synth part-floorplan part-place part-report part-cts part-route part-final part-abstract
 
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place: $(PART_RESULTS)/3_place.odb $(PART_WORK)/place_report.txt
 part-report: $(PART_WORK)/place_report.txt
+part-cts: $(PART_RESULTS)/4_cts.odb
+part-route: $(PART_RESULTS)/5_route.odb
+part-final: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
 
 # Sign-off reads the netlist under the stage's name, 1_synth.v.
-$(PART_RESULTS)/1_synth.odb: $(PART_RTL) $(FLOW_ROOT)/flow/partition/dm_partition.sdc $(PART_SETTINGS)
+$(PART_RESULTS)/1_synth.odb: $(PART_RTL) $(PART_SDC) $(PART_SETTINGS)
 	$(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_synth.v
 
 $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_FLOORPLAN)
 	$(PART_ORFS) do-floorplan
 
-$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(PART_STAMPS)/place.md5
 	$(PART_ORFS) do-place
 
 $(PART_WORK)/place_report.txt: $(PART_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/common/place_report.tcl
 	$(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/place_report.tcl \
 	  PLACE_REPORT=$@ run
+
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_STAMPS)/cts.md5
+	$(PART_ORFS) do-cts
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/route.md5
+	$(PART_ORFS) do-route
+
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(PART_STAMPS)/final.md5
+	$(PART_ORFS) do-finish
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
+	$(PART_ORFS) do-gds
 
 # ------------------------------------------------------------------------------
 # Partition checks in CI
@@ -79,7 +118,10 @@ check-floorplan:
 
 check-floorplan-self-test: test-checks
 
-check-floorplan-part: $(PART_RESULTS)/3_place.odb
+# The partition's own check reads the final database unless told otherwise.
+PART_CHECK_STAGE   ?= 6_final
+
+check-floorplan-part: $(PART_RESULTS)/$(PART_CHECK_STAGE).odb
 	env CHECK_LEVEL=partition CHECK_DB=$< CHECK_SETTINGS="$(PART_SETTINGS_ORDER)" $(FLOORPLAN_CHECK)
 
 # Each bad input must make its check fail, and fail for the planted fault.
@@ -103,10 +145,10 @@ test-checks: $(CI_DB)
 # Partition views for the top
 # ------------------------------------------------------------------------------
 
-# Views come from the placed partition until it is routed, one corner to a
-# session.
-PART_VIEW_SOURCE ?= 3_place
-PART_VIEWS        = $(PART_WORK)/abstract
+# Views come from the routed partition, one corner to a session. The slow
+# session extracts the SPEF that the other two read, so it comes first.
+PART_VIEW_SOURCE ?= 6_final
+PART_VIEWS        = $(PART_WORK)/views
 PART_VIEW_FILES   = $(PART_VIEWS)/dm_partition.lef $(PART_VIEWS)/dm_partition_slow.lib \
                     $(PART_VIEWS)/dm_partition_typical.lib $(PART_VIEWS)/dm_partition_fast.lib
 PART_VIEW_RUN     = $(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/partition/write_views.tcl \
@@ -114,8 +156,34 @@ PART_VIEW_RUN     = $(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/partition/write_vi
 
 part-abstract: $(PART_VIEW_FILES)
 
-$(PART_VIEW_FILES) &: $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb $(FLOW_ROOT)/flow/partition/write_views.tcl
+$(PART_VIEW_FILES) &: $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb $(FLOW_ROOT)/flow/partition/write_views.tcl $(PART_SDC)
+	rm -f $(PART_VIEWS)/dm_partition*
 	$(PART_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
 	$(PART_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
 	$(PART_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
+	@for view in $(PART_VIEW_FILES) $(PART_VIEWS)/dm_partition.v $(PART_VIEWS)/dm_partition.sdc; do \
+	  test -s $$view || { echo "FAIL: $$view was not written"; exit 1; }; done
 
+# ------------------------------------------------------------------------------
+# Clock tree report
+# ------------------------------------------------------------------------------
+
+# Insertion delay and skew of the routed tree, one corner to a session, read
+# with the SPEF of the views. The views are no prerequisite, so that the
+# report never starts the flow.
+PART_CLOCK_REPORT = $(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/clock_report.tcl \
+                      CLOCK_REPORT_DB=$(PART_RESULTS)/6_final.odb \
+                      CLOCK_REPORT_SPEF=$(PART_VIEWS)/dm_partition.spef \
+                      CLOCK_REPORT_SDC=$(FLOW_ROOT)/flow/partition/dm_partition.sdc
+
+.PHONY: part-clock-report
+
+part-clock-report:
+	@test -s $(PART_VIEWS)/dm_partition.spef || { echo "FAIL: $(PART_VIEWS)/dm_partition.spef is missing"; exit 1; }
+	$(PART_CLOCK_REPORT) CORNERS=slow CLOCK_REPORT_FILE=$(PART_WORK)/clock_report_slow.txt \
+	  RUN_LOG_NAME_STEM=clock_report_slow run
+	$(PART_CLOCK_REPORT) CORNERS=fast CLOCK_REPORT_FILE=$(PART_WORK)/clock_report_fast.txt \
+	  RUN_LOG_NAME_STEM=clock_report_fast run
+	@for corner in slow fast; do \
+	  test -s $(PART_WORK)/clock_report_$$corner.txt || { echo "FAIL: no clock report at $$corner"; exit 1; }; \
+	  cat $(PART_WORK)/clock_report_$$corner.txt; done
