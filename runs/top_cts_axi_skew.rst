@@ -37,9 +37,35 @@ through the scan chains too::
    [INFO RSZ-0032] Inserted 4692 hold buffers.
    [ERROR RSZ-0060] Max buffer count reached.
 
-3 Fix
-=====
+3 Fixes
+=======
 
-The balance step now also delays the AXI clock gate's ``CLK`` pin until the
-mean of the AXI registers meets the mean of the hub registers at the slow
-corner.
+Buffers in front of the gate's ``CLK`` pin were tried first. They brought
+the AXI registers to the hub at SS (-6.9 ps), but the flow session reads
+both corners at once, and the AXI clock, a generated clock, then takes the
+slow corner's latency up to the gate at FF as well. FF read +260 ps, and
+hold repair chased misses that a one-corner session does not have::
+
+   [INFO FLW-0982] after 20 buffers AXI registers: slow -6.9 ps, fast +260.4 ps
+   [INFO RSZ-0046] Found 1064 endpoints with hold violations.
+
+Moving the gate to the trunk ahead of the root delay made both corners
+agree, but the gate then saw its clock about 900 ps before the registers
+that ``axi_clk_en``'s 500 ps budget counts from, and the clock-gating check
+failed by 470 ps. The balance step now moves the gate to the earliest
+point of the root delay chain that is no less than 580 ps before the hub
+mean and delays the AXI registers behind the gate output. The following
+table gives the three tries.
+
+==========================  ============  ============  =================
+Gate clock                  AXI at SS     AXI at FF     Gate ``ENA``
+                            (flow, ps)    (flow, ps)    setup (ps)
+==========================  ============  ============  =================
+Delayed in front of CLK     -6.9          +260.4        not reached
+On the trunk                -6.6          +7.4          -470.0
+In the root delay chain     -2.4          +76.2         -194.6
+==========================  ============  ============  =================
+
+The last try was kept so that routing could start. Its gate check fails by
+195 ps after repair, and hold repair at FF still met the phantom part of
+the AXI latency (3,619 hold buffers).
