@@ -10,7 +10,10 @@ Top, first tree and global route
 1 Run
 =====
 
-The top was synthesized, placed and given its tree on the views of the
+.. image:: img/top_5_1_grt.png
+   :width: 500
+
+The top (picture: ``runs/img/top_5_1_grt.png``) was synthesized, placed and given its tree on the views of the
 routed partition (the routed database of 03:51), with the scan chains
 stitched, the balance step after the tree and repair with the SDC read
 again (``make -f flow/Makefile.flow top-final FLOW_THREADS=6``, scripts of

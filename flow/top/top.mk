@@ -155,3 +155,18 @@ top-stage-report: $(TOP_RESULTS)/$(REPORT_STAGE).odb $(TOP_DIR_SCRIPTS)/stage_re
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/stage_report.tcl REPORT_STAGE=$(REPORT_STAGE) \
 	  STAGE_REPORT=$(TOP_WORK)/report_$(REPORT_STAGE).txt RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) run
 	cat $(TOP_WORK)/report_$(REPORT_STAGE).txt
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+# make top-picture PICTURE_STAGE=5_1_grt writes runs/img/top_<stage>.png
+PICTURE_STAGE ?= 6_final
+
+.PHONY: top-picture
+
+top-picture: $(TOP_RESULTS)/$(PICTURE_STAGE).odb
+	env PICTURE_DB=$< PICTURE_CSV=$(TOP_WORK)/picture_$(PICTURE_STAGE).csv \
+	  $(OPENROAD) $(TOP_DIR_SCRIPTS)/picture_dump.tcl
+	$(PYTHON_EXE) $(TOP_DIR_SCRIPTS)/picture_draw.py $(TOP_WORK)/picture_$(PICTURE_STAGE).csv \
+	  $(FLOW_ROOT)/runs/img/top_$(PICTURE_STAGE).png
