@@ -36,8 +36,8 @@ sign-off command unless marked as the flow's.
 Figure                          First route         Second route
 ==============================  ==================  ==================
 Setup WNS, SS (flow, final)     +50.6 ps            +17.3 ps
-Setup WNS, SS                   +47.9 ps            see the report
-Hold WNS, FF                    -6.7 ps             met
+Setup WNS, SS                   +47.9 ps            +18.0 ps
+Hold WNS, FF                    -6.7 ps             +6.6 ps
 Global-route overflow           0                   0
 Router violations               0                   0
 Wire length, vias               148,147 um,         147,042 um,
@@ -45,6 +45,8 @@ Wire length, vias               148,147 um,         147,042 um,
 Slew misses at SS (sign-off)    14 pins, 392 ps     9 pins, 341 ps
 Clock slew, own check at SS     87.6 ps             111.3 ps
 Utilization, own check          59.8%               60.3%
+Placed cells, cell area         18,142, 2,385 um2   18,431, 2,406 um2
+Power, IR drop                  8.07 mW, 0.78%      8.10 mW, 0.95%
 SLVT share                      7.54%               7.42%
 ==============================  ==================  ==================
 
@@ -77,11 +79,29 @@ The utilization on the final database is 60.3% against 54% with a tolerance
 of 2 points. The hold buffers that the port budgets and the banks' 50 ps hold
 time require take most of the growth from 54.0% at placement.
 
-4 Unchecked
+4 Clock tree
+============
+
+``make part-clock-report`` measured the routed tree at each corner in a
+session of its own, with the SPEF of the views. Latencies are the midpoint of
+early and late arrival of the rising edge. The top balances its hub
+registers to the flop mean.
+
+::
+
+   sinks         count    min_ps   mean_ps    max_ps spread_ps
+   flop           2382     190.2     215.3     238.9      48.7    (SS)
+   sram             16     220.8     239.1     256.0      35.2    (SS)
+   flop           2382     119.7     143.2     166.5      46.8    (FF)
+   sram             16     134.2     150.8     167.9      33.7    (FF)
+
+The sign-off command gives the same mean arrival (215.3 ps at SS, 169.0 ps
+at TT, 143.2 ps at FF), 48.7 ps of clock skew and 23.6 ps of port skew.
+
+5 Unchecked
 ===========
 
-Every path through a bank rests on its typical-only view. The clock report
-of ``flow/common/clock_report.tcl`` was run on the first routed database only
-(mean 215.1 ps at SS and 142.6 ps at FF, 40 ps of skew at the flops, banks
-22.4 ps and 6.3 ps after the flop mean). On this database the sign-off
-command's own clock figures stand.
+Every path through a bank rests on its typical-only view. The gate-level
+simulations fail on the top's assertion as in the first route, so the final
+netlist was not simulated to its end. The IR drop of 0.95% is close to the
+partition's share of 1%.
