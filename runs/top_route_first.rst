@@ -13,13 +13,15 @@ Top, first tree and global route
 .. image:: img/top_5_1_grt.png
    :width: 500
 
-The top (picture: ``runs/img/top_5_1_grt.png``) was synthesized, placed and given its tree on the views of the
+The top was synthesized, placed and given its tree on the views of the
 routed partition (the routed database of 03:51), with the scan chains
 stitched, the balance step after the tree and repair with the SDC read
 again (``make -f flow/Makefile.flow top-final FLOW_THREADS=6``, scripts of
 commit 6a32bf8). Global routing and its repair ended, and detailed routing
 was still running when this record was written, so there is no final
-database, GDS, SPEF or sign-off run of the top yet.
+database, GDS, SPEF or sign-off run of the top yet. The picture shows the
+database after global route (partitions blue, keep-out red, flops amber,
+clock buffers purple, other cells green).
 
 2 Result
 ========
