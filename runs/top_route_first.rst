@@ -84,7 +84,31 @@ goes away, the register latency drops to about 450 ps, and the AXI gate
 can sit where both its budget and the two-corner session agree. This was
 not run.
 
-4 Not run
+4 Checks on the global-route databases
+======================================
+
+Two of the own checks were run on the databases after global route of both
+levels (``make scan-shift slvt-share CHECKS_STAGE=5_1_grt``). These are not
+sign-off figures.
+
+===========  =================================================  ======
+Check        Figure                                             Result
+===========  =================================================  ======
+SLVT share   7.33% whole, 7.42% partition, 6.47% top            PASS
+Scan shift   0 of 16 chains traced                              FAIL
+===========  =================================================  ======
+
+The trace stops at the first flop whose output also drives a port, which
+it takes for a fork::
+
+   FAIL: chain 1 forks: net _01071_ after 58 flops (last u_north_port.pl_out_data[28]$_DFFE_PP_) reaches pl_out_data[28], ...
+   FAIL: chain 0 enters u_part_w1 at scan_in[0] and forks: net _01675_ after 1 flops (last u_port.stat_error[0]$_SDFF_PP0_) ...
+
+Port registers sit in the chains of both levels, so every chain stops there.
+Either the trace must follow only the next scan input, or the stitching
+must leave port registers out or end a chain on them. Neither was changed.
+
+5 Not run
 =========
 
 Detailed routing had not finished, so the router's DRC count, the final
