@@ -13,8 +13,10 @@ Chubut-DM Flow Runs
 Every run that decided something is listed in the following table, newest
 last. Slacks are at SS for setup and at FF for hold, from the flow's own
 reports, with ideal clocks and estimated wires until the clock tree is built.
-The SRAM has a typical timing view only, so every figure is an estimate until
-sign-off. Overflow is global-route overflow and DRC is the router's count,
+The routed rows give the sign-off command's slacks with extracted parasitics
+where it ran (both partition routes), and the flow's own figures otherwise.
+The SRAM has a typical timing view only, so every figure that crosses a
+bank is an estimate. Overflow is global-route overflow and DRC is the router's count,
 both blank until those stages have run. Area is the standard-cell area with
 taps, without macros.
 
@@ -23,6 +25,9 @@ Run                       Stage        WNS (ps)    TNS (ps)  Hold (ps)   Overflo
 ========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 partition_place_first     placement    +208.3      0         -16.5                        2,239       52d9c12
 top_place_first           placement    +132.9      0         +13.5                        1,957       755a195
+partition_cts_bank_gates  clock tree   +55.9       0         +10.0                                    168b473
+partition_route_first     GDS          +47.9       0         -6.7        0         0      2,385       168b473
+partition_route_second    GDS          +18.0       0         +6.6        0         0      2,406       437b4d6
 ========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records
