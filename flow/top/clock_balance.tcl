@@ -10,6 +10,9 @@
 # buffers in front of its clk pin, and so does the AXI clock gate until the
 # AXI registers meet the hub registers, since every AXI register talks to
 # the core domain.
+# Inserted buffers and their nets get different names: insert_buffer numbers
+# both from one counter, and a SPEF node of a net that shares its name with
+# an instance reads as a pin of that instance, which drops its parasitics.
 set margin_ps   10.0
 set buffer_cell BUFx2_ASAP7_75t_L
 set root_cell   BUFx24_ASAP7_75t_L
@@ -107,7 +110,7 @@ while {$root_net ne "NULL" && $late > $margin_ps && $added < $max_buffers} {
   lassign [[$root findITerm A] getAvgXY] found x y
   insert_buffer -buffer_cell $root_cell -load_pins [get_pins [$root getName]/A] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_root_delay -net_name clock_root_delay
+    -buffer_name clock_root_delay -net_name clock_root_delay_net
   incr added
   estimate_parasitics -placement
   set late [latest $instances $inside]
@@ -131,7 +134,7 @@ foreach name $instances {
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay_net
     incr added
     estimate_parasitics -placement
     set offset [offsets $name $hub $inside]
@@ -201,7 +204,7 @@ proc delay_gate_output {gate cell count} {
     lassign [[$gate findITerm GCLK] getAvgXY] found x y
     insert_buffer -buffer_cell $cell -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name axi_clock_delay -net_name axi_clock_delay
+      -buffer_name axi_clock_delay -net_name axi_clock_delay_net
     set output [[$gate findITerm GCLK] getNet]
   }
   estimate_parasitics -placement
