@@ -17,9 +17,7 @@ The top was synthesized, placed and given its tree on the views of the
 routed partition (the routed database of 03:51), with the scan chains
 stitched, the balance step after the tree and repair with the SDC read
 again (``make -f flow/Makefile.flow top-final FLOW_THREADS=6``, scripts of
-commit 6a32bf8). Global routing and its repair ended, and detailed routing
-was still running when this record was written, so there is no final
-database, GDS, SPEF or sign-off run of the top yet. The picture shows the
+commit 6a32bf8). The run reached 6_final.odb, 6_final.gds and 6_final.spef in 48 minutes. The picture shows the
 database after global route (partitions blue, keep-out red, flops amber,
 clock buffers purple, other cells green).
 
@@ -111,6 +109,46 @@ must leave port registers out or end a chain on them. Neither was changed.
 5 Not run
 =========
 
-Detailed routing had not finished, so the router's DRC count, the final
-timing with extracted parasitics, the drop analysis, the GDS, ``signoff
-run`` on the top and ``make checks`` were not run on this database.
+Detailed routing ended after this record was first written (section 6).
+``make checks`` was run only in part, and the sign-off run was still going
+when the figures below were taken.
+
+6 Routed top
+============
+
+Detailed routing ended with no violation::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+The routed top was read by the clock report with its SPEF, by ``signoff
+run signoff/chubut_dm.toml --out build/signoff/chubut_dm_full --only
+project,function,logic,layout,timing,lvs`` (the figures of its first
+checks; the bench, coverage, mutants and lvs had not ended) and by ``make
+flat-timing`` at SS. The partition views and SPEF were those of the
+partition's second routing. The figures are given in the following table.
+
+==========================================  ==========================  ======
+Figure                                      Value                       Result
+==========================================  ==========================  ======
+Router violations                           0                           PASS
+Setup WNS at SS, sign-off                   -78.3 ps, one endpoint      FAIL
+                                            (``u_axi_clock_gate.u_icg/ENA``)
+Hold WNS, sign-off, func SS and FF          -14.9 ps, -11.3 ps          FAIL
+Hold WNS, sign-off, shift SS                -28.2 ps                    FAIL
+Partition offset from hub mean, SS and FF   -45.6 ps, -28.0 ps          FAIL
+Slew over the limit (0.32 ns) at SS         27 pins, worst 0.356 ns     FAIL
+Loaded nets without parasitics              57 of 16,477                FAIL
+Flat setup and hold WNS at SS               -29.5 ps, -61.4 ps          FAIL
+Flow drop analysis, VDD and VSS             2.13%, 2.18%                estimate
+==========================================  ==========================  ======
+
+The 57 nets without parasitics are the clock delay nets of the balance
+step. ``insert_buffer`` numbered each buffer and its net from one counter,
+so both carry one name, and a SPEF node of such a net reads as a pin of the
+instance. The same clash stops Yosys on the final netlist::
+
+   ERROR: Cannot add cell `\axi_clock_delay4844' because a signal with the same name was already created
+
+so equiv, rtl, structure, crossings, power and ir could not run. The
+balance step now names buffers and nets apart. The database was not built
+again with it.
