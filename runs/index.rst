@@ -28,6 +28,8 @@ top_place_first           placement    +132.9      0         +13.5              
 partition_cts_bank_gates  clock tree   +55.9       0         +10.0                                    168b473
 partition_route_first     GDS          +47.9       0         -6.7        0         0      2,385       168b473
 partition_route_second    GDS          +18.0       0         +6.6        0         0      2,406       437b4d6
+top_place_scan            placement    +167        0         +13.1                                    e27392b
+top_route_first           GDS          -78.3       -78.3     -11.3       0         0      2,041       6a32bf8
 ========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records
