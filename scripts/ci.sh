@@ -6,6 +6,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
+
+# The flow runs in a work area of its own, so CI in a working checkout
+# leaves the databases of the real runs alone.
+export FLOW_BUILD=$PWD/build/ci/flow
 passed=0
 failed=0
 failures=()
@@ -61,13 +65,13 @@ step transit_self_test      make --no-print-directory transit-self-test
 
 step partition_place        make --no-print-directory ci-part-gpl
 step partition_early        signoff_step build/ci/part_early \
-    signoff/dm_partition.toml --early build/flow/partition/results/asap7/dm_partition/base/3_3_place_gp.odb
+    signoff/dm_partition.toml --early build/ci/flow/partition/results/asap7/dm_partition/base/3_3_place_gp.odb
 # The top reads the partition's views. CI writes them from its own placed
 # partition, since routing the partition would take most of the CI budget.
 step partition_views        make --no-print-directory part-abstract PART_VIEW_SOURCE=3_3_place_gp
 step top_synth              make --no-print-directory top-synth
 step top_early              signoff_step build/ci/top_early \
-    signoff/chubut_dm.toml --early build/flow/top/results/asap7/chubut_dm/base/1_synth.v
+    signoff/chubut_dm.toml --early build/ci/flow/top/results/asap7/chubut_dm/base/1_synth.v
 step floorplan_check        make --no-print-directory check-floorplan
 step floorplan_check_bad    make --no-print-directory check-floorplan-self-test
 
