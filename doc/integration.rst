@@ -118,28 +118,33 @@ resets. ``scan_out`` is 0 in ``func``.
 
 The hand-off holds the views of the following table, built by ``make`` from
 the block's own checkout and never committed. The status column gives what
-exists at the time of writing. The flow reaches placement at both levels, so
-the views that need a clock tree, routing or extraction are not built yet.
+exists at commit e83e7c3. Both levels are routed to GDS, the partition
+against its second route and the top against the first, so the top's views
+wait for a rebuild of the top.
 
-=================  ======================================================  =============
+=================  ======================================================  ===========================
 View               Content                                                 Status
-=================  ======================================================  =============
-GDS                Layout of the top with the eight partitions             not built
-LEF                Abstract of the top: size, pins and blockages           not built
-Liberty            Timing model of the top at SS, TT and FF                not built
-Netlist            Verilog netlists of the top and of the partition        placed only
-SPEF               Parasitics of the top and of the partition              not built
+=================  ======================================================  ===========================
+GDS                Layout of the partition                                 routed, signoff DRC clean
+GDS                Layout of the top with the eight partitions             routed, to be rebuilt
+LEF                Abstract of the partition, pins on its west edge        routed
+Liberty            Timing model of the partition at SS, TT and FF          routed, a session a corner
+Netlist            Verilog netlists of the top and of the partition        routed
+SPEF               Parasitics of the partition                             extracted
 SDC                Constraints of ``func`` and ``shift`` for both levels   written
 Budgets            Port budgets of the top and of the partition            written
-Pin order          Order of the pins on every edge of both levels          placed
-Insertion delays   Mean clock arrival at the port registers for ``clk``    not measured
+Pin order          Order of the pins on every edge of both levels          routed
+Insertion delays   Mean clock arrival at the port registers for ``clk``    partition only
                    and ``axi_clk`` at each corner
-=================  ======================================================  =============
+=================  ======================================================  ===========================
 
 The budgets are those of the specification, Section 7, and the pin order is
-given in the floorplan and clocking description, Sections 2.3 and 3.3. The
-insertion delays, the Liberty figures and the scan chain lengths will come
-from the routed database and are not measured yet.
+given in the floorplan and clocking description, Sections 2.3 and 3.3. In
+the routed partition the mean clock arrival over its 2,382 registers is
+215.3 ps at SS and 143.2 ps at FF after its ``clk`` pin, with 48.7 ps and
+46.8 ps of skew (partition_route_second). The insertion delays of the top
+and its Liberty views are not measured yet. Each partition holds two scan
+chains of 1,191 flops.
 
 7 Table loading
 ===============
