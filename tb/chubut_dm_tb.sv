@@ -861,7 +861,9 @@ module chubut_dm_tb;
       end
     end
 
-    if (!core_rst_n && !axi_rst_n) begin
+    // Outputs mean nothing before both resets have met an edge of their own
+    // clock, since gate-level runs start from random register values.
+    if (core_low_edges > 0 && axi_low_edges > 0) begin
       judging = 1'b1;
     end
 

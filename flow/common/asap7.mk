@@ -49,3 +49,8 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_RESIZE_TCL       = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN     = 10
+
+# Repair works on estimated wires. A routed net ran 7% over the 320 ps slew
+# limit after repair had passed it, so repair keeps a margin.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 10

@@ -196,8 +196,26 @@ module dm_dematcher (
   // Checks
   // --------------------------------------------------------------------------
 
-  no_read_during_load : assert property (@(posedge clk) disable iff (reset) !(table_write && read_enable));
-  output_room         : assert property (@(posedge clk) disable iff (reset) !(index_write && index_count == 3'd4));
-  input_present       : assert property (@(posedge clk) disable iff (reset) !(sequence_read && !sequence_ready));
+  // The reset register starts unknown, and a random start can hold it on for
+  // an edge or two while the rest is still unknown. The checks therefore arm
+  // only after three consecutive reset edges, which the shortest reset gives.
+  // Nothing else reads these registers, and synthesis drops them.
+  logic [1:0] reset_edges  = 2'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_edges <= reset_edges + {1'b0, reset_edges != 2'd3};
+    end else begin
+      reset_edges <= 2'd0;
+    end
+    if (reset && reset_edges == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_read_during_load : assert property (@(posedge clk) disable iff (reset || !checks_armed) !(table_write && read_enable));
+  output_room         : assert property (@(posedge clk) disable iff (reset || !checks_armed) !(index_write && index_count == 3'd4));
+  input_present       : assert property (@(posedge clk) disable iff (reset || !checks_armed) !(sequence_read && !sequence_ready));
 
 endmodule

@@ -71,6 +71,24 @@ module dm_queue #(
   // Checks
   // --------------------------------------------------------------------------
 
-  occupancy_in_range : assert property (@(posedge clk) disable iff (reset) count <= 3'd4);
+  // The reset register starts unknown, and a random start can hold it on for
+  // an edge or two while the rest is still unknown. The checks therefore arm
+  // only after three consecutive reset edges, which the shortest reset gives.
+  // Nothing else reads these registers, and synthesis drops them.
+  logic [1:0] reset_edges  = 2'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_edges <= reset_edges + {1'b0, reset_edges != 2'd3};
+    end else begin
+      reset_edges <= 2'd0;
+    end
+    if (reset && reset_edges == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  occupancy_in_range : assert property (@(posedge clk) disable iff (reset || !checks_armed) count <= 3'd4);
 
 endmodule

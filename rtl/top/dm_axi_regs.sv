@@ -300,7 +300,25 @@ module dm_axi_regs (
   // Checks
   // --------------------------------------------------------------------------
 
-  one_write_open : assert property (@(posedge axi_clk) disable iff (!reset_n)
+  // The reset register starts unknown, and a random start can hold it on for
+  // an edge or two while the rest is still unknown. The checks therefore arm
+  // only after three consecutive reset edges, which the shortest reset gives.
+  // Nothing else reads these registers, and synthesis drops them.
+  logic [1:0] reset_edges  = 2'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge axi_clk) begin
+    if (!reset_n) begin
+      reset_edges <= reset_edges + {1'b0, reset_edges != 2'd3};
+    end else begin
+      reset_edges <= 2'd0;
+    end
+    if (!reset_n && reset_edges == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  one_write_open : assert property (@(posedge axi_clk) disable iff (!reset_n || !checks_armed)
                                     !(response_valid & table_request));
 
 endmodule

@@ -165,14 +165,32 @@ module dm_sequence_gatherer (
   // Checks
   // --------------------------------------------------------------------------
 
+  // The reset register starts unknown, and a random start can hold it on for
+  // an edge or two while the rest is still unknown. The checks therefore arm
+  // only after three consecutive reset edges, which the shortest reset gives.
+  // Nothing else reads these registers, and synthesis drops them.
+  logic [1:0] reset_edges  = 2'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_edges <= reset_edges + {1'b0, reset_edges != 2'd3};
+    end else begin
+      reset_edges <= 2'd0;
+    end
+    if (!reset_n && reset_edges == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar channel = 0; channel < 16; channel++) begin : g_check
-    occupancy_in_range : assert property (@(posedge clk) disable iff (!reset_n)
+    occupancy_in_range : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
                                           3'(write_pointer[channel] - read_pointer[channel]) <= 3'd4);
   end
 
-  answer_after_grant : assert property (@(posedge clk) disable iff (!reset_n)
+  answer_after_grant : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
                                         !answer_valid || $past(seq_grant != 8'd0, 4));
-  landing_has_room   : assert property (@(posedge clk) disable iff (!reset_n)
+  landing_has_room   : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
                                         !answer_valid || (landed != LANDING_ENTRIES));
 
 endmodule

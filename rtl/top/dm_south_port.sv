@@ -159,7 +159,25 @@ module dm_south_port (
   // Checks
   // --------------------------------------------------------------------------
 
-  taken_while_active : assert property (@(posedge clk) disable iff (!reset_n)
+  // The reset register starts unknown, and a random start can hold it on for
+  // an edge or two while the rest is still unknown. The checks therefore arm
+  // only after three consecutive reset edges, which the shortest reset gives.
+  // Nothing else reads these registers, and synthesis drops them.
+  logic [1:0] reset_edges  = 2'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_edges <= reset_edges + {1'b0, reset_edges != 2'd3};
+    end else begin
+      reset_edges <= 2'd0;
+    end
+    if (!reset_n && reset_edges == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  taken_while_active : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
                                         !in_taken || active);
 
 endmodule
