@@ -47,7 +47,11 @@ every run in its own process and prints one line per run and a summary.
 =====================
 
 The checks of the following table run in every cycle of every run, from the
-first edge at which both resets are asserted.
+first edge at which both resets have met an edge of their own clock in
+reset. Gate-level runs start from random register values, so outputs mean
+nothing before that edge. The RTL's own assertions arm after three
+consecutive reset edges of their unit, which the shortest reset gives and a
+random start before the testbench's reset does not.
 
 ==============================================  ============================================================
 Check                                           Rule
@@ -236,6 +240,6 @@ without reset                                     since the minimum core reset h
 The bench does not run with ``test_mode`` or ``scan_en`` at 1, so the test
 path of the reset synchronizers is not exercised. It does not check the block
 after a core reset shorter than the minimum length, and it takes no
-throughput figure under stalls. The gate-level runs of the sign-off command were
-not run, because the synthesized netlist that its configuration names did not
-exist yet.
+throughput figure under stalls. The gate-level runs of the sign-off command
+pass on the partition's synthesized and final netlists from three random
+starts and from all ones (partition_route_third).
