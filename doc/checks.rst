@@ -186,9 +186,14 @@ chain must end at ``scan_out[i]``. ASAP7's scan flops (``SDFHx*``) have a QN
 output only, so the chain inverts at every flop, and the script counts the
 inversions of every flop and inverter.
 
-The trace fails where a net reaches no scan element (a broken chain), more
-than one (a fork), a flop that it has already passed (a loop), or another
-output, and when a chain holds no flop. It also fails when any scan flop of
+A port register's output net also reaches its port, so a net that reaches
+a scan element is followed to it and its ports are passed by. An output port
+ends the chain only where the net reaches no scan element, and a
+``scan_out`` port is then taken before any other. The trace fails where a
+net reaches no scan element and no output (a broken chain), more than one
+scan element (a fork), a flop that it has already passed (a loop), or, at
+the end, an output other than ``scan_out[i]``, and when a chain holds no
+flop. It also fails when any scan flop of
 the design, counted in every partition copy, lies on none of the 16 chains.
 
 6.2 Shift simulation

@@ -277,6 +277,16 @@ class Tracer:
             if not stops:
                 raise Failure(f"is broken: net {net} after {self.describe(chain, start)} "
                               f"reaches no scan flop, block or output")
+
+            # A port register's output feeds its port and the next scan input,
+            # so a port ends the chain only where no scan input follows.
+            scan_stops = [stop for stop in stops if stop[0] != "port"]
+            if scan_stops:
+                stops = scan_stops
+            else:
+                ends = [stop for stop in stops if stop[1].startswith("scan_out")]
+                if len(ends) == 1:
+                    stops = ends
             if len(stops) > 1:
                 names = ", ".join(str(stop[1]) for stop in stops[:4])
                 raise Failure(f"forks: net {net} after {self.describe(chain, start)} reaches {names}")
