@@ -178,8 +178,10 @@ figures. The figures are ``FIGURE flat_CHECK_wns_CORNER_ps`` and
 ---------------
 
 The script reads the top and partition netlists and follows chain *i* from
-the port ``scan_in[i]``. From each net it passes through buffers, inverters
-and lockup latches to the next scan element: the SI pin of a scan flop, whose
+the port ``scan_in[i]``. From each net it passes through buffers, inverters,
+lockup latches and two-input AND gates whose other input is ``scan_en``
+(the gate that holds a partition's ``scan_out`` low in operation) to the
+next scan element: the SI pin of a scan flop, whose
 QN net it follows next, or the ``scan_in`` pin of a partition copy, which it
 leaves at the ``scan_out`` pin that the partition's own chain reaches. The
 chain must end at ``scan_out[i]``. ASAP7's scan flops (``SDFHx*``) have a QN

@@ -16,6 +16,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 LATCH = re.compile(r"^DLL|^DHL")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND_GATE = re.compile(r"^AND2x")
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PERIOD_NS = 10.0
@@ -201,6 +202,7 @@ class Tracer:
         self.loads = {}
         self.instances = {}
         self.partitions = {}
+        self.drivers = {}
 
     def load_index(self, module):
         if module.name in self.loads:
@@ -255,9 +257,37 @@ class Tracer:
                     pending += [(bit, inverted) for bit in self.output_of(module, instance, "Y")]
                 elif INVERTER.match(cell) and pin == "A":
                     pending += [(bit, 1 - inverted) for bit in self.output_of(module, instance, "Y")]
+                elif AND_GATE.match(cell) and pin in ("A", "B"):
+                    # A chain's last gate passes it only while scan_en is 1.
+                    other = self.output_of(module, instance, "B" if pin == "A" else "A")
+                    if other and self.holds_scan_enable(module, other[0]):
+                        pending += [(bit, inverted) for bit in self.output_of(module, instance, "Y")]
                 elif cell in self.modules and pin.startswith("scan_in"):
                     stops.append(("block", (cell, instance, pin), inverted))
         return stops
+
+    def holds_scan_enable(self, module, net):
+        """True where a net is the scan_en port, directly or through buffers."""
+        for _ in range(16):
+            if net == "scan_en":
+                return True
+            driver = self.driver_index(module).get(net)
+            if driver is None or not BUFFER.match(driver[0]):
+                return False
+            inputs = self.output_of(module, driver[1], "A")
+            if not inputs:
+                return False
+            net = inputs[0]
+        return False
+
+    def driver_index(self, module):
+        if module.name not in self.drivers:
+            index = {}
+            for cell, instance, pins in module.instances:
+                for bit in pins.get("Y", []):
+                    index[bit] = (cell, instance)
+            self.drivers[module.name] = index
+        return self.drivers[module.name]
 
     def output_of(self, module, instance, pin):
         return self.instance_pins(module, instance)[1].get(pin, [])
