@@ -326,7 +326,20 @@ read by the core domain is a level that lasts at least two ``clk`` cycles.
 the clock root. The top's clock tree must balance the hub registers to the
 latency of the partition registers that the abstract gives, within 30 ps at
 both corners, and hold the registers on port paths within 30 ps of their mean
-arrival. The clock tree is not built yet.
+arrival.
+
+The tree builder builds the register tree of the spine. The partitions are
+taken off the clock net before it runs, because it would clock them from a
+macro tree of its own several hundred ps deep. They are clocked instead from
+a small H-tree fed from the trunk ahead of the register tree, with a centre
+buffer on the spine, a tap on the spine between rows 1 and 2 and another
+between rows 3 and 4, and a branch from each tap to the ``clk`` pins of its
+four partitions. Every wire of it is repeated at most 40 um apart. Buffers
+ahead of the register tree's root and in front of the last repeater of each
+branch then balance every partition on the centre of its slow and fast
+offsets from the hub registers. The AXI clock gate is fed from the root
+delay chain, and buffers behind it bring the AXI registers to the mean of
+the hub registers.
 
 6.2 Resets
 ----------
@@ -430,9 +443,13 @@ Mode       ``clk``     ``scan_en``  ``test_mode``  Effect
 
 The block has 16 scan chains, two through each partition
 (``scan_in[1:0]`` to ``scan_out[1:0]``). They are stitched in the layout, and
-the RTL ties ``scan_out`` to 0. ``clk``, ``scan_en``,
-``test_mode``, ``scan_in`` and ``scan_out`` pass no boundary register, so
-every flop of the block shifts on the same edge.
+the RTL ties ``scan_out`` to 0. Chain i runs from ``scan_in[i]`` through a
+segment of spine flops and chain i mod 2 of partition i / 2, counted w1, e1,
+w2, e2, w3, e3, w4, e4, and ends on one more spine flop, which drives
+``scan_out[i]``. A partition's ``scan_out`` pin has no timing arc in its
+abstract, so a chain that ended there would leave the port untimed. ``clk``,
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` pass no boundary
+register, so every flop of the block shifts on the same edge.
 
 7 Port budgets
 ==============

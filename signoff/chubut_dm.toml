@@ -35,9 +35,25 @@ lib  = { slow = "build/flow/partition/views/dm_partition_slow.lib", typical = "b
 # The layout stitches 16 chains through the spine flops and the partitions.
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_part_*/scan_in*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after global placement"
+reason = "scan chains are stitched by location after global placement, and each partition's scan_in is fed from a spine flop"
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+
+# Registers are 32-bit words, so the byte offset within a word is never read.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI4-Lite addresses are word aligned and the two byte-offset bits select nothing"
+
+# The block answers OKAY (00) or SLVERR (10) only.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR, whose low bits are both 0"
 
 # ----------------------------------------------------------------------------
 # Modes

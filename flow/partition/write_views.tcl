@@ -42,6 +42,11 @@ if {!$routed} {
 set ::env(BLOCK_VIEWS) 1
 set ::clock_tree_built $routed
 read_sdc $::env(PART_DIR)/dm_partition.sdc
+
+# scan_en is left free in the views, so that the top times its chains
+# through the partition. Held at 0, it leaves scan_out, which the chain's
+# last gate ties low in operation, with no arc at all.
+unset_case_analysis [get_ports scan_en]
 if {$routed} {
   set_propagated_clock [all_clocks]
   read_spef $spef

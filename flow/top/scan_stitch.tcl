@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Chain i starts at scan_in[i], passes a segment of spine flops and the
-# partition chain c = i % 2 of partition p = i / 2, and ends at scan_out[i].
-# Partitions are numbered w1, e1, w2, e2, w3, e3, w4, e4.
+# partition chain c = i % 2 of partition p = i / 2, and ends on one more
+# spine flop that drives scan_out[i]. Partitions are numbered w1, e1, w2,
+# e2, w3, e3, w4, e4.
 set block [ord::get_db_block]
 set partitions {u_part_w1 u_part_e1 u_part_w2 u_part_e2 u_part_w3 u_part_e3 u_part_w4 u_part_e4}
 set chain_count 16
@@ -146,7 +147,30 @@ proc connect_input {iterm net} {
   $iterm connect $net
 }
 
-set longest 0
+# The partition's scan_out pin has no timing arc in its view, so a chain that
+# ended there would leave scan_out[i] untimed. The segment's flop nearest to
+# that pin is kept back and closes the chain after the partition.
+dict for {i chain} $chains {
+  set remaining [dict get $chain flops]
+  lassign [location [dict get $chain part_out]] x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $remaining {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 954 "chain $i has no spine flop to end on"
+  }
+  dict set chains $i tail [lindex [lindex $remaining $best] 0]
+  dict set chains $i flops [lreplace $remaining $best $best]
+}
+
 dict for {i chain} $chains {
   set remaining [dict get $chain flops]
   lassign [dict get $chain source_at] x y
@@ -176,9 +200,11 @@ dict for {i chain} $chains {
   set part_out [dict get $chain part_out]
   set out_net [odb::dbNet_create $block "scan_chain_$i\_out"]
   $part_out connect $out_net
-  [dict get $chain port_out] connect $out_net
+  set tail [dict get $chain tail]
+  connect_input [$tail findITerm SI] $out_net
+  [dict get $chain port_out] connect [[$tail findITerm QN] getNet]
 
-  utl::info FLW 953 "chain $i: $length spine flops, then [[$part_out getInst] getName]/[[$part_out getMTerm] getName]"
+  utl::info FLW 953 "chain $i: [expr {$length + 1}] spine flops around [[$part_out getInst] getName]/[[$part_out getMTerm] getName], last [$tail getName]"
 }
 
 global_connect

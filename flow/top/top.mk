@@ -101,6 +101,14 @@ $(TOP_WORK)/place_report.txt: $(TOP_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/commo
 	$(TOP_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/place_report.tcl PLACE_REPORT=$@ run
 
 # ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Reports read a database but never build one, so that a report started
+# beside a running flow cannot start the flow a second time in its folder.
+TOP_NEEDS = @test -f $(1) || { echo "FAIL: $(1) is missing"; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Clock balance
 # ------------------------------------------------------------------------------
 
@@ -109,7 +117,8 @@ $(TOP_WORK)/place_report.txt: $(TOP_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/commo
 TOP_CLOCK_STAGE ?= 4_cts
 TOP_CLOCK_RUN    = $(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/clock_report.tcl CLOCK_STAGE=$(TOP_CLOCK_STAGE)
 
-top-clock-report: $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb $(TOP_DIR_SCRIPTS)/clock_report.tcl
+top-clock-report:
+	$(call TOP_NEEDS,$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb)
 	$(TOP_CLOCK_RUN) CORNERS=slow CLOCK_REPORT=$(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_slow.txt RUN_LOG_NAME_STEM=clock_slow run
 	$(TOP_CLOCK_RUN) CORNERS=fast CLOCK_REPORT=$(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_fast.txt RUN_LOG_NAME_STEM=clock_fast run
 	cat $(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_slow.txt $(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_fast.txt
@@ -137,9 +146,10 @@ TOP_BUMPS = $(TOP_WORK)/bumps/power.toml
 
 .PHONY: top-bumps
 
-top-bumps: $(TOP_RESULTS)/6_final.odb $(TOP_DIR_SCRIPTS)/bump_sources.tcl
+top-bumps:
+	$(call TOP_NEEDS,$(TOP_RESULTS)/6_final.odb)
 	mkdir -p $(dir $(TOP_BUMPS))
-	env BUMP_DB=$< BUMP_TOML=$(TOP_BUMPS) $(OPENROAD) $(TOP_DIR_SCRIPTS)/bump_sources.tcl
+	env BUMP_DB=$(TOP_RESULTS)/6_final.odb BUMP_TOML=$(TOP_BUMPS) $(OPENROAD) $(TOP_DIR_SCRIPTS)/bump_sources.tcl
 	sed -n '/^\[power\]/,$$p' $(FLOW_ROOT)/signoff/chubut_dm.toml | diff -q - $(TOP_BUMPS)
 
 # ------------------------------------------------------------------------------
@@ -151,7 +161,8 @@ REPORT_STAGE ?= 4_cts
 
 .PHONY: top-stage-report
 
-top-stage-report: $(TOP_RESULTS)/$(REPORT_STAGE).odb $(TOP_DIR_SCRIPTS)/stage_report.tcl
+top-stage-report:
+	$(call TOP_NEEDS,$(TOP_RESULTS)/$(REPORT_STAGE).odb)
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/stage_report.tcl REPORT_STAGE=$(REPORT_STAGE) \
 	  STAGE_REPORT=$(TOP_WORK)/report_$(REPORT_STAGE).txt RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) run
 	cat $(TOP_WORK)/report_$(REPORT_STAGE).txt
@@ -165,8 +176,9 @@ PICTURE_STAGE ?= 6_final
 
 .PHONY: top-picture
 
-top-picture: $(TOP_RESULTS)/$(PICTURE_STAGE).odb
-	env PICTURE_DB=$< PICTURE_CSV=$(TOP_WORK)/picture_$(PICTURE_STAGE).csv \
+top-picture:
+	$(call TOP_NEEDS,$(TOP_RESULTS)/$(PICTURE_STAGE).odb)
+	env PICTURE_DB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_CSV=$(TOP_WORK)/picture_$(PICTURE_STAGE).csv \
 	  $(OPENROAD) $(TOP_DIR_SCRIPTS)/picture_dump.tcl
 	$(PYTHON_EXE) $(TOP_DIR_SCRIPTS)/picture_draw.py $(TOP_WORK)/picture_$(PICTURE_STAGE).csv \
 	  $(FLOW_ROOT)/runs/img/top_$(PICTURE_STAGE).png
