@@ -237,7 +237,11 @@ M9     vertical    1.6 um     21.6 um   straps, supply pins of the top
 
 The V6 cuts between M6 and M7 use a cut pitch of 0.34 x 0.08 um and the V8
 cuts between M8 and M9 a pitch of 0.114 um, since the default arrays break
-the spacing rules of the kit. The bumps and the drop are not built yet.
+the spacing rules of the kit. The bumps are not drawn. ``make top-bumps``
+places their feed points on the final grid, with each rail's bumps 50 um
+apart, the other rail's 25 um off in both directions, and five points along
+the M9 strap under each 16 um pad, and writes them as the ``[power]`` table
+of the top's sign-off configuration.
 
 4 Clocking
 ==========
@@ -266,8 +270,8 @@ bank clock passes its own ICG cell, opened by the bank select, and the
 partition has no generated clock.
 
 ``clk`` enters on the west edge at mid-height, in the keep-out gap, beside
-the hub. The clock tree is not built yet, so all figures in this document
-use ideal clocks.
+the hub. The budgets of this section were derived with ideal clocks. The
+built tree is described in the specification, Section 6.1.
 
 4.2 Partition port budgets
 --------------------------
@@ -341,8 +345,8 @@ global placement, where CI reads the database (53.9%), and detailed placement
 (54.0%) repair adds under 0.1 point. For the top it checks the layers (M7 for signals, supply pins on M8
 or M9), the edge of every port, the orientation of every partition, each
 plain channel against 10 um, and the keep-out's size, blockages, position
-and freedom from cells. Scan chains are not stitched yet, so their count and
-order are not checked.
+and freedom from cells. It does not trace the scan chains, which the scan
+shift check traces and shifts on the final netlists of both levels.
 
 The CI target ``ci-part-gpl`` of ``flow/Makefile.flow`` builds the partition
 through global placement and fails on a message while the SDC is read, on

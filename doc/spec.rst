@@ -635,7 +635,7 @@ logic, and M6 straps as its supply pins. The top joins them from M7 and M8,
 with M9 above as its own supply pins. Widths and pitches are given in the
 floorplan and clocking description, Sections 2.4 and 3.4. The top is to be fed
 from a bump array with each rail's bumps 50 um apart, each bump modelled as
-several feed points under its 16 um pad. The bumps are not built yet. The
+five feed points on the M9 strap under its 16 um pad. The
 static IR limit is shared between the levels, whose drops add, as given in
 the following table (mV at the typical 0.7 V supply).
 
