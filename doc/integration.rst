@@ -111,8 +111,7 @@ Mode       ``scan_en``  ``test_mode``  ``clk``   Use
 
 In ``shift`` every clock gate passes the clock and the reset synchronizers
 pass their ports, so the chip's test controller has direct control of both
-resets. Each ``scan_out`` bit is driven by the last spine flop of its chain,
-so it toggles with that flop in ``func`` and carries no function there.
+resets. ``scan_out`` is 0 in ``func``.
 
 6 Hand-off views
 ================

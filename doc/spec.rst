@@ -443,11 +443,12 @@ Mode       ``clk``     ``scan_en``  ``test_mode``  Effect
 
 The block has 16 scan chains, two through each partition
 (``scan_in[1:0]`` to ``scan_out[1:0]``). They are stitched in the layout, and
-the RTL ties ``scan_out`` to 0. Chain i runs from ``scan_in[i]`` through a
-segment of spine flops and chain i mod 2 of partition i / 2, counted w1, e1,
-w2, e2, w3, e3, w4, e4, and ends on one more spine flop, which drives
-``scan_out[i]``. A partition's ``scan_out`` pin has no timing arc in its
-abstract, so a chain that ended there would leave the port untimed. ``clk``,
+the RTL ties ``scan_out`` to 0. Chain i runs from ``scan_in[i]``, which
+feeds chain i mod 2 of partition i / 2 (counted w1, e1, w2, e2, w3, e3, w4,
+e4) as in the RTL, through that chain and on from the partition's
+``scan_out`` through a segment of about 130 spine flops to ``scan_out[i]``.
+An AND gate with ``scan_en`` holds ``scan_out[i]`` at 0 outside shift, as the
+RTL does, and so does the gate at the end of each partition chain. ``clk``,
 ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` pass no boundary
 register, so every flop of the block shifts on the same edge.
 

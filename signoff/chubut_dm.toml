@@ -32,12 +32,13 @@ lib  = { slow = "build/flow/partition/views/dm_partition_slow.lib", typical = "b
 # ----------------------------------------------------------------------------
 
 # The RTL ties scan_out low and feeds each partition's scan_in from its port.
-# The layout stitches 16 chains through the spine flops and the partitions.
+# The layout keeps that feed and stitches each chain on from the partition's
+# scan_out through spine flops to a gate that holds scan_out low outside shift.
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_part_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after global placement, and each partition's scan_in is fed from a spine flop"
+reason = "scan chains are stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
 # Allowed structure

@@ -2,10 +2,11 @@
 # scan_stitch.tcl : top-level scan chains through the partitions
 # ==============================================================================
 
-# Chain i starts at scan_in[i], passes a segment of spine flops and the
-# partition chain c = i % 2 of partition p = i / 2, and ends on one more
-# spine flop that drives scan_out[i]. Partitions are numbered w1, e1, w2,
-# e2, w3, e3, w4, e4.
+# Chain i starts at scan_in[i], which feeds chain c = i % 2 of partition
+# p = i / 2 as in the RTL, goes on from that chain's scan_out through a
+# segment of spine flops and ends at scan_out[i]. Partitions are numbered
+# w1, e1, w2, e2, w3, e3, w4, e4. A gate holds each scan_out low while
+# scan_en is low, as the RTL ties it.
 set block [ord::get_db_block]
 set partitions {u_part_w1 u_part_e1 u_part_w2 u_part_e2 u_part_w3 u_part_e3 u_part_w4 u_part_e4}
 set chain_count 16
@@ -75,10 +76,9 @@ for {set i 0} {$i < $chain_count} {incr i} {
   set net [$part_in getNet]
   if {$net ne "NULL"} {
     set net [strip_buffers $net]
-    $part_in disconnect
   }
   set source [$port_in getNet]
-  if {$source eq "NULL" || ($net ne "NULL" && $net ne $source)} {
+  if {$source eq "NULL" || $net ne $source} {
     utl::error FLW 951 "scan_in\[$i\] does not reach [$partition getName]/scan_in\[$c\]"
   }
 
@@ -96,8 +96,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
     }
   }
 
-  dict set chains $i [dict create source $source source_at [bterm_location $port_in] \
-    part_in $part_in part_out $part_out port_out $port_out part_at [location $part_in]]
+  dict set chains $i [dict create part_out $part_out port_out $port_out]
 }
 
 # ------------------------------------------------------------------------------
@@ -139,42 +138,24 @@ for {set row 0} {$row < 4} {incr row} {
 # Stitching
 # ------------------------------------------------------------------------------
 
-# Each segment is ordered by a nearest-neighbour walk from the scan_in port.
-# Every flop shifts from the QN of the one before, so the chain inverts at
-# each flop.
+# Each segment is ordered by a nearest-neighbour walk from the partition's
+# scan_out pin. Every flop shifts from the QN of the one before, so the chain
+# inverts at each flop.
 proc connect_input {iterm net} {
   $iterm disconnect
   $iterm connect $net
 }
 
-# The partition's scan_out pin has no timing arc in its view, so a chain that
-# ended there would leave scan_out[i] untimed. The segment's flop nearest to
-# that pin is kept back and closes the chain after the partition.
-dict for {i chain} $chains {
-  set remaining [dict get $chain flops]
-  lassign [location [dict get $chain part_out]] x y
-  set best -1
-  set best_distance 0
-  set index 0
-  foreach flop $remaining {
-    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
-    if {$best < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  if {$best < 0} {
-    utl::error FLW 954 "chain $i has no spine flop to end on"
-  }
-  dict set chains $i tail [lindex [lindex $remaining $best] 0]
-  dict set chains $i flops [lreplace $remaining $best $best]
-}
+set scan_enable   [[$block findBTerm scan_en] getNet]
+set gate_master   [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 dict for {i chain} $chains {
+  set part_out [dict get $chain part_out]
+  set net [odb::dbNet_create $block "scan_chain_$i\_part"]
+  $part_out connect $net
   set remaining [dict get $chain flops]
-  lassign [dict get $chain source_at] x y
-  set net [dict get $chain source]
+  lassign [location $part_out] x y
   set length 0
   while {[llength $remaining]} {
     set best -1
@@ -195,16 +176,24 @@ dict for {i chain} $chains {
     incr length
   }
 
-  connect_input [dict get $chain part_in] $net
+  set port_out [dict get $chain port_out]
+  lassign [bterm_location $port_out] port_x port_y
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$i"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$i"]
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$i"]
+  [$buffer findITerm A] connect $gated
+  set out_net [odb::dbNet_create $block "scan_out_net_$i"]
+  [$buffer findITerm Y] connect $out_net
+  $port_out connect $out_net
+  foreach {inst offset} [list $gate 2.0 $buffer 1.0] {
+    $inst setLocation [expr {$port_x + [ord::microns_to_dbu $offset]}] $port_y
+    $inst setPlacementStatus PLACED
+  }
 
-  set part_out [dict get $chain part_out]
-  set out_net [odb::dbNet_create $block "scan_chain_$i\_out"]
-  $part_out connect $out_net
-  set tail [dict get $chain tail]
-  connect_input [$tail findITerm SI] $out_net
-  [dict get $chain port_out] connect [[$tail findITerm QN] getNet]
-
-  utl::info FLW 953 "chain $i: [expr {$length + 1}] spine flops around [[$part_out getInst] getName]/[[$part_out getMTerm] getName], last [$tail getName]"
+  utl::info FLW 953 "chain $i: [[$part_out getInst] getName]/[[$part_out getMTerm] getName], then $length spine flops"
 }
 
 global_connect
