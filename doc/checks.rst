@@ -276,14 +276,28 @@ trace every ``scan_in[i]`` reaches its partition copy's ``scan_in`` pin,
 which drives no scan flop, because every scan flop still shifts its own
 output. All 21,125 scan flops of the design lie on no chain.
 
-8.2 Still to run
-----------------
+8.2 Final databases
+-------------------
 
-``make checks`` must still run on the routed databases of both levels with
-their SPEF, once the clock trees are built and the scan chains stitched. The
-slews and slacks above are no sign-off figures. The shift simulation has run
-only on the 15 intact chains of the bad input's small netlist, and the reset
-check has not run on the final netlists.
+``make -k checks`` ran on the final databases of the partition's third route
+and the top's third route, with their SPEF. The results are given in the
+following table.
+
+====================  ==========================================================  ======
+Check                 Figure                                                      Result
+====================  ==========================================================  ======
+Reset, netlists       0 failing samples after each reset alone and both together  PASS
+SLVT share            5.16% overall, partition 4.96%, top 6.93%                   PASS
+Clock slew            partition 110.6 ps at SS and 119.3 ps at FF, top 161.1 ps   FAIL
+                      at SS and 174.9 ps at FF, against 60 ps
+Flat timing, SS       setup -123.5 ps (``scan_in[0]`` to a partition's first      FAIL
+                      scan flop), hold +26.2 ps
+Flat timing, FF       hold +1.6 ps                                                PASS
+Scan shift            16 of 16 chains, 1,320 to 1,321 flops, 1,385 shift cycles   PASS
+====================  ==========================================================  ======
+
+The utilization check of the partition read 59.1% on the final database
+against 54% and a tolerance of 2 points, and 54.0% at placement.
 
 The port delays in the flat run refer to the mean clock arrival over every
 register of the flat design, the partition copies included, whereas the

@@ -31,7 +31,9 @@ partition_route_second    GDS          +18.0       0         +6.6        0      
 top_place_scan            placement    +167        0         +13.1                                    e27392b
 top_route_first           GDS          -78.3       -78.3     -11.3       0         0      2,041       6a32bf8
 partition_route_third     GDS          +37.6       0         +1.6        0         0      2,358       f83a9e8
-top_route_second          GDS          +72.7       0         +0.7        0         0      2,027       8c34166
+top_route_second          GDS          +72.7       0         +5.9        0         0      2,027       8c34166
+partition_cts_slew_trials detail route +62.9       0         +2.4                   0                  f83a9e8
+top_route_third           GDS          +5.0        0         +7.0        0         0      2,074       509ec10
 ========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records
