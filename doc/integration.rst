@@ -118,33 +118,34 @@ resets. ``scan_out`` is 0 in ``func``.
 
 The hand-off holds the views of the following table, built by ``make`` from
 the block's own checkout and never committed. The status column gives what
-exists at commit e83e7c3. Both levels are routed to GDS, the partition
-against its second route and the top against the first, so the top's views
-wait for a rebuild of the top.
+exists for the partition's third route and the top's third route (commit
+509ec10).
 
 =================  ======================================================  ===========================
 View               Content                                                 Status
 =================  ======================================================  ===========================
-GDS                Layout of the partition                                 routed, signoff DRC clean
-GDS                Layout of the top with the eight partitions             routed, to be rebuilt
+GDS                Layout of the partition                                 routed, sign-off DRC clean
+GDS                Layout of the top with the eight partitions             routed, sign-off DRC clean
 LEF                Abstract of the partition, pins on its west edge        routed
 Liberty            Timing model of the partition at SS, TT and FF          routed, a session a corner
 Netlist            Verilog netlists of the top and of the partition        routed
-SPEF               Parasitics of the partition                             extracted
+SPEF               Parasitics of both levels                               extracted
 SDC                Constraints of ``func`` and ``shift`` for both levels   written
 Budgets            Port budgets of the top and of the partition            written
 Pin order          Order of the pins on every edge of both levels          routed
-Insertion delays   Mean clock arrival at the port registers for ``clk``    partition only
-                   and ``axi_clk`` at each corner
+Insertion delays   Mean clock arrival at the registers at each corner      measured
 =================  ======================================================  ===========================
 
 The budgets are those of the specification, Section 7, and the pin order is
 given in the floorplan and clocking description, Sections 2.3 and 3.3. In
 the routed partition the mean clock arrival over its 2,382 registers is
-215.3 ps at SS and 143.2 ps at FF after its ``clk`` pin, with 48.7 ps and
-46.8 ps of skew (partition_route_second). The insertion delays of the top
-and its Liberty views are not measured yet. Each partition holds two scan
-chains of 1,191 flops.
+215.3 ps at SS and 143.2 ps at FF after its ``clk`` pin (partition_route_second,
+whose tree the third route repeats). At the top the hub registers see a mean
+arrival of 518.9 ps at SS and 345.8 ps at FF after the ``clk`` port, and the
+AXI registers 595.6 ps and 376.7 ps (top_route_third). The chip's clock tree
+must balance the master's other loads to those arrivals, since the port
+budgets count from them. Each partition holds two scan chains of 1,191
+flops.
 
 7 Table loading
 ===============
