@@ -139,8 +139,8 @@ Insertion delays   Mean clock arrival at the registers at each corner      measu
 The budgets are those of the specification, Section 7, and the pin order is
 given in the floorplan and clocking description, Sections 2.3 and 3.3. In
 the routed partition the mean clock arrival over its 2,382 registers is
-215.3 ps at SS and 143.2 ps at FF after its ``clk`` pin (partition_route_second,
-whose tree the third route repeats). At the top the hub registers see a mean
+223.0 ps at SS and 149.3 ps at FF after its ``clk`` pin, with 49.1 ps and
+47.6 ps of skew (partition_route_third, ``make part-clock-report``). At the top the hub registers see a mean
 arrival of 518.9 ps at SS and 345.8 ps at FF after the ``clk`` port, and the
 AXI registers 595.6 ps and 376.7 ps (top_route_third). The chip's clock tree
 must balance the master's other loads to those arrivals, since the port
