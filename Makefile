@@ -51,6 +51,24 @@ include flow/Makefile.flow
 include scripts/Makefile.checks
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS with the partition's views, then the sign-off command on
+# each level and the project's own checks. Every step runs even when one
+# before it fails, and the target fails when any of them did.
+SIGNOFF_OUT ?= build/signoff
+
+signoff:
+	$(MAKE) part-final part-abstract FLOW_THREADS=$(FLOW_THREADS)
+	$(MAKE) top-final FLOW_THREADS=$(FLOW_THREADS)
+	failed=0; \
+	signoff run signoff/dm_partition.toml --out $(SIGNOFF_OUT)/dm_partition || failed=1; \
+	signoff run signoff/chubut_dm.toml --out $(SIGNOFF_OUT)/chubut_dm || failed=1; \
+	$(MAKE) -k checks check-floorplan-part transit top-clock-report TOP_CLOCK_STAGE=6_final || failed=1; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -81,6 +81,11 @@ partition flow through global placement with its constraint, macro and
 supply checks, `signoff run --early` on both levels, and the floorplan check
 with its bad inputs. It ends with a line `ci: N passed, N failed`.
 
+`make signoff` builds both levels to GDS from the checkout, writes the
+partition's views, runs the sign-off command on each level and then the
+project's own checks. It takes about two hours at 8 threads and runs outside
+CI.
+
 ## Tools
 
 The project needs the machine's `signoff` command (version 1.6d), which is
