@@ -77,3 +77,9 @@ min = 12.8
 [[goal]]
 figure = "bench_dematch_gamps"
 min = 12.8
+
+# outline at RTL freeze: two partition columns, the spine, channels of at
+# most 10 um and the keep-out gap
+[[goal]]
+figure = "die_area_um2"
+max = 199910

@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
+
+# outline at RTL freeze: 54% of the area left by macros and halos
+[[goal]]
+figure = "die_area_um2"
+max = 17902
