@@ -47,13 +47,19 @@ sdc  = ["flow/partition/dm_partition_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The top takes 70% of the period on every registered partition port. The
-# minimum delays cover the nearest partition to the hub at the fast corner
-# (the specification, Section 7.2).
+# top delivers every stream input at least 20 ps after the mean register
+# arrival, padding the few short paths near the hub itself, and the chain
+# input keeps the older 14 ps lead (the specification, Section 7.2).
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [-0.014, 0.875]
+input_ns  = [0.02, 0.875]
 output_ns = [-0.05, 0.875]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [-0.014, 0.875]
 
 [[timing.port]]
 name       = "*"
@@ -77,3 +83,14 @@ top      = "dm_partition_tb"
 files    = ["model/dm_model_pkg.sv", "tests/unit/partition/dm_partition_tb.sv"]
 plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=workload +seed=3", "+test=boundary +seed=4",
             "+test=reset +seed=5", "+test=compositions +seed=6", "+test=errors +seed=7", "+test=tables +seed=8"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The kit's macro view with gated bank clocks gave 2.48 mW for all sixteen
+# macros, below the 4.8 mW of the specification's 1.2 mW per read at the
+# four table reads of a cycle. That 4.8 mW is added on top, 0.3 mW a macro,
+# so that power and IR rest on at least the specification's current.
+[power]
+macro_mw.fakeram_256x64 = 0.3

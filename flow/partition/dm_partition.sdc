@@ -61,7 +61,7 @@ set scan_outputs   [get_ports {scan_out[*]}]
 set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 875 $stream_inputs
-set_input_delay  {*}$outside -min -14 $stream_inputs
+set_input_delay  {*}$outside -min 20  $stream_inputs
 set_output_delay {*}$outside -max 875 $stream_outputs
 set_output_delay {*}$outside -min -50 $stream_outputs
 

@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 # Bank clock gates
 # ------------------------------------------------------------------------------
 
-# Each gate is fed from the net above the leaf buffer nearest to it, so that
-# the bank clock arrives about one leaf buffer delay after the gate input,
-# close to the flops' own arrival.
+# Each gate gets a BUFx6f of its own beside it, fed from the tree two levels
+# above the leaf buffer nearest to it. The bank clock then reaches the SRAM
+# before the clock of the flops that launch into it, so that most of the
+# 50 ps SRAM hold time is met by clock arrival instead of delay buffers on
+# every address and data pin.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -21,6 +23,8 @@ if {![llength $leaves]} {
   utl::error FLW 951 "no leaf buffers of the clock tree"
 }
 
+set feed_levels  2
+set feed_master  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 foreach entry $::bank_gates {
   lassign $entry name root_net
   set gate [$block findInst $name]
@@ -35,11 +39,36 @@ foreach entry $::bank_gates {
       set nearest $leaf
     }
   }
+
   set feed [[$nearest findITerm A] getNet]
-  [$gate findITerm CLK] connect $feed
+  for {set level 0} {$level < $feed_levels} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block $feed_master ${name}_clkbuf]
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block ${name}_clk]
+  $gate_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $gate_net
+  [$gate findITerm CLK] connect $gate_net
   utl::info FLW 952 [format "%s on %s, %.1f um from %s" $name [$feed getName] \
                        [ord::dbu_to_microns $distance] [$nearest getName]]
 }
+
+# ------------------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves nets of up to 127 um, and a gate's feed can reach
+# far, so long clock nets get repeaters for the 60 ps clock slew.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 50
+global_connect
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 # balances it on a tree of its own, which spread the flops from 171 to 400 ps.
 # The gates are therefore taken off the clock net here and hung on the built
 # register tree afterwards. Each is sized up first, because an ICGx1 takes
-# 150 ps to drive the 25 fF of a bank clock pin.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# 150 ps to drive the 25 fF of a bank clock pin and an ICGx4 65 ps.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set ::bank_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -23,6 +23,16 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 utl::info FLW 950 "[llength $::bank_gates] bank clock gates taken off the clock net"
+
+# ------------------------------------------------------------------------------
+# Tree builder
+# ------------------------------------------------------------------------------
+
+# The obstruction-aware mode pushed the upper levels into two channels and
+# left nets of 70 to 127 um behind them, so it is off. Leaf clusters get
+# BUFx12 for the 60 ps clock slew. The stage reads CTS_ARGS after this hook.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+                       -sink_clustering_buffer BUFx12_ASAP7_75t_L]
 
 # ------------------------------------------------------------------------------
 # Clock wires
