@@ -337,18 +337,20 @@ proc delay_gate_output {gate cell count} {
   estimate_parasitics -placement
 }
 
-# One buffer gives the step, the bulk follows at once, then single buffers
-# close the rest.
+# The AXI registers read 7 ps early here and 77 ps late on the extracted
+# tree of the third route, so they are aimed 80 ps early. One buffer gives
+# the step, the bulk follows at once, then single buffers close the rest.
+set axi_target_ps -80.0
 set offset [axi_offsets]
 report_offsets "before" "AXI registers" $offset
 set added 0
-if {[dict get $offset slow] < -$margin_ps} {
+if {[dict get $offset slow] < $axi_target_ps - $margin_ps} {
   delay_gate_output $gate $root_cell 1
   set added 1
   set step [expr {[dict get [axi_offsets] slow] - [dict get $offset slow]}]
   set offset [axi_offsets]
   if {$step > 1.0} {
-    set bulk [expr {int(floor(-[dict get $offset slow] / $step)) - 1}]
+    set bulk [expr {int(floor(($axi_target_ps - [dict get $offset slow]) / $step)) - 1}]
     if {$bulk > 0} {
       delay_gate_output $gate $root_cell $bulk
       incr added $bulk
@@ -356,7 +358,7 @@ if {[dict get $offset slow] < -$margin_ps} {
     }
   }
 }
-while {[dict get $offset slow] < -$margin_ps && $added < 4 * $max_buffers} {
+while {[dict get $offset slow] < $axi_target_ps - $margin_ps && $added < 4 * $max_buffers} {
   delay_gate_output $gate $buffer_cell 1
   incr added
   set offset [axi_offsets]

@@ -9,6 +9,11 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf nets of up to 150 um came out of the tree builder, so clock wires get
+# repeaters at most 50 um apart before the partitions are balanced to them.
+repair_clock_nets -max_wire_length 50
+estimate_parasitics -placement
+
 source $::env(TOP_DIR)/clock_balance.tcl
 
 # Two long nets to output buffers came out of routing 4% over the 320 ps

@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
 utl::info FLW 989 "[llength $::partition_clocks] partition clock pins taken off the clock net"
 
 # ------------------------------------------------------------------------------
+# Tree builder
+# ------------------------------------------------------------------------------
+
+# In the obstruction-aware mode the upper levels gathered in the channels and
+# drove leaf buffers across the macros, whose inputs then switched in up to
+# 161 ps. It is off, and leaf clusters get BUFx12. The stage reads CTS_ARGS
+# after this hook.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+                       -sink_clustering_buffer BUFx12_ASAP7_75t_L]
+
+# ------------------------------------------------------------------------------
 # Clock wires
 # ------------------------------------------------------------------------------
 

@@ -65,6 +65,7 @@ proc strip_buffers {net} {
 # Chain ends
 # ------------------------------------------------------------------------------
 
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 for {set i 0} {$i < $chain_count} {incr i} {
   set partition [$block findInst [lindex $partitions [expr {$i / 2}]]]
   set c [expr {$i % 2}]
@@ -81,6 +82,18 @@ for {set i 0} {$i < $chain_count} {incr i} {
   if {$source eq "NULL" || $net ne $source} {
     utl::error FLW 951 "scan_in\[$i\] does not reach [$partition getName]/scan_in\[$c\]"
   }
+
+  # Every port keeps a buffer of its own beside it, and repair buffers the
+  # wire from there to the partition.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$i"]
+  [$buffer findITerm A] connect $source
+  set in_net [odb::dbNet_create $block "scan_in_net_$i"]
+  [$buffer findITerm Y] connect $in_net
+  $part_in disconnect
+  $part_in connect $in_net
+  lassign [bterm_location $port_in] port_x port_y
+  $buffer setLocation [expr {$port_x + [ord::microns_to_dbu 1.0]}] $port_y
+  $buffer setPlacementStatus PLACED
 
   # The tie cell that held scan_out low goes once its last port is taken.
   set tied [$port_out getNet]
@@ -148,7 +161,6 @@ proc connect_input {iterm net} {
 
 set scan_enable   [[$block findBTerm scan_en] getNet]
 set gate_master   [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 dict for {i chain} $chains {
   set part_out [dict get $chain part_out]
