@@ -64,8 +64,13 @@ input_ns  = [-0.014, 0.875]
 [[timing.port]]
 name       = "*"
 modes      = ["shift"]
-input_pct  = [0.0, 50.0]
+input_pct  = [0.2, 50.0]
 output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
 
 [[timing.port]]
 name    = "*"

@@ -48,13 +48,18 @@ set_load 10 [all_outputs]
 
 set inputs  [get_ports {rst_n idx_valid idx_engine idx_data[*] seq_grant seq_grant_engine
                         dseq_valid dseq_engine dseq_data[*] didx_grant didx_grant_engine
-                        tbl_* cfg_* scan_in[*]}]
+                        tbl_* cfg_*}]
+set scan_inputs [get_ports {scan_in[*]}]
 set outputs [get_ports {idx_rptr[*] seq_valid seq_data[*] seq_wptr[*] dseq_rptr[*]
                         didx_valid didx_data[*] didx_wptr[*] stat_* scan_out[*]}]
 
 set outside [at_mean_arrival clk]
 
+# The stream inputs take the +20 ps minimum of the functional mode, since
+# the top pads the same paths in both modes.
 set_input_delay  {*}$outside -max 5000 $inputs
-set_input_delay  {*}$outside -min 0    $inputs
+set_input_delay  {*}$outside -min 20   $inputs
+set_input_delay  {*}$outside -max 5000 $scan_inputs
+set_input_delay  {*}$outside -min 0    $scan_inputs
 set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0    $outputs

@@ -32,7 +32,7 @@ PART_STAMPS       = $(PART_WORK)/stamps
 PART_STAGE_place  = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/common/scan_stitch.tcl \
                     $(FLOW_ROOT)/flow/common/connect_supplies.tcl
 PART_STAGE_cts    = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/partition/pre_cts.tcl \
-                    $(FLOW_ROOT)/flow/partition/post_cts.tcl
+                    $(FLOW_ROOT)/flow/partition/post_cts.tcl $(FLOW_ROOT)/flow/partition/scan_reorder.tcl
 PART_STAGE_route  = $(PART_SETTINGS)
 PART_STAGE_final  = $(PART_SETTINGS)
 
@@ -135,6 +135,13 @@ test-checks: $(CI_DB)
 	! env CHECK_LEVEL=partition CHECK_DB=$(FLOW_BUILD)/tests/moved_pin.odb CHECK_SETTINGS="$(PART_SETTINGS_ORDER)" \
 	  $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/tests/moved_pin.log 2>&1
 	grep -q "FAIL: pin idx_valid on the north edge" $(FLOW_BUILD)/tests/moved_pin.log
+	grep -q "FAIL: pin idx_valid on M5, the match_index group is on M4" $(FLOW_BUILD)/tests/moved_pin.log
+	grep -q "FAIL: pin idx_valid at y .* outside the match_index span" $(FLOW_BUILD)/tests/moved_pin.log
+	env GOOD_DB=$< BAD_DB=$(FLOW_BUILD)/tests/swapped_pins.odb $(OPENROAD) $(CASES)/floorplan_swapped_pins.tcl
+	! env CHECK_LEVEL=partition CHECK_DB=$(FLOW_BUILD)/tests/swapped_pins.odb CHECK_SETTINGS="$(PART_SETTINGS_ORDER)" \
+	  $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/tests/swapped_pins.log 2>&1
+	grep -q "FAIL: pin order breaks at clk, number 1 from the north, where the table has idx_valid" $(FLOW_BUILD)/tests/swapped_pins.log
+	! grep -q "FAIL: pin .* on the .* edge" $(FLOW_BUILD)/tests/swapped_pins.log
 	! $(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_checks.tcl CHECK_DB=$< \
 	  CHECK_SDC=$(CASES)/sdc_unmatched_port.sdc RUN_LOG_NAME_STEM=ci_bad_sdc run \
 	  > $(FLOW_BUILD)/tests/unmatched_port.log 2>&1

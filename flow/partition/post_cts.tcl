@@ -60,6 +60,76 @@ foreach entry $::bank_gates {
 }
 
 # ------------------------------------------------------------------------------
+# Input port registers
+# ------------------------------------------------------------------------------
+
+# The tree builder clocked the registers behind the input ports 22 to 28 ps
+# after the mean arrival at FF, and each input bit then took two hold
+# buffers in every partition. Those registers move to buffers of their own,
+# fed one level above their leaf buffer, so that they are clocked about one
+# tree level earlier.
+proc driven_from_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set port_registers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match u_port.* [$inst getName]]} continue
+  set data [$inst findITerm D]
+  set clock [$inst findITerm CLK]
+  if {$data eq "NULL" || $clock eq "NULL" || [$data getNet] eq "NULL"} continue
+  if {![driven_from_port [$data getNet]]} continue
+  set leaf [[[$clock getNet] getFirstOutput] getInst]
+  dict lappend port_registers [$leaf getName] $inst
+}
+
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set moved 0
+dict for {leaf_name registers} $port_registers {
+  set leaf [$block findInst $leaf_name]
+  set feed [[$leaf findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set feed [[[$driver getInst] findITerm A] getNet]
+
+  set x 0
+  set y 0
+  foreach inst $registers {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $registers]
+  set buffer [odb::dbInst_create $block $leaf_master ${leaf_name}_ports]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block ${leaf_name}_ports_clk]
+  $port_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $port_net
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $port_net
+  }
+  incr moved $count
+}
+utl::info FLW 953 "$moved input port registers on [dict size $port_registers] early leaf buffers"
+
+# ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+
+source $::env(PART_DIR)/scan_reorder.tcl
+
+# ------------------------------------------------------------------------------
 # Clock wires
 # ------------------------------------------------------------------------------
 
