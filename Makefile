@@ -48,6 +48,7 @@ transit-self-test:
 # ----------------------------------------------------------------------------
 
 include flow/Makefile.flow
+include flow/handoff.mk
 include scripts/Makefile.checks
 
 # ----------------------------------------------------------------------------

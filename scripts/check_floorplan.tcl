@@ -151,6 +151,91 @@ if {!$wrong_edge && !$wrong_layer} {
 }
 
 # ------------------------------------------------------------------------------
+# Partition pin order
+# ------------------------------------------------------------------------------
+
+# The groups, layers and spans are those of the pin order table in the
+# floorplan document, which is generated from the same file.
+if {$level eq "partition"} {
+  source [file join [file dirname [info script]] .. flow partition pin_groups.tcl]
+  set tolerance 0.001
+
+  set bits {}
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    regexp {^([^\[]+)(?:\[([0-9]+)\])?$} $name -> base bit
+    dict lappend bits $base [list [expr {$bit eq "" ? 0 : $bit}] $name]
+    set pin_layers {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_layers [[$box getTechLayer] getName]
+      }
+    }
+    set box [$bterm getBBox]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    lappend placed [list $name [lsort -unique $pin_layers] $y]
+  }
+  set placed [lsort -real -decreasing -index 2 $placed]
+
+  # Expected order, north to south
+  set expected {}
+  set group_of {}
+  dict for {base names} $bits { dict set group_of $base "" }
+  foreach group $pin_groups {
+    lassign $group group_name layer north south ports
+    set count 0
+    foreach port $ports {
+      if {![dict exists $bits $port]} {
+        fail "port $port of the $group_name group is not in the design"
+        continue
+      }
+      foreach bit [lsort -integer -index 0 -decreasing [dict get $bits $port]] {
+        lappend expected [lindex $bit 1]
+        incr count
+      }
+      dict set group_of $port $group
+    }
+    set planned [expr {round(($north - $south) / $pin_pitch) + 1}]
+    if {$count != $planned} {
+      fail "the $group_name group has $count pins, its span from $north to $south um holds $planned"
+    }
+  }
+  dict for {base group} $group_of {
+    if {$group eq ""} { fail "port $base is in no pin group" }
+  }
+
+  set misplaced 0
+  foreach pin $placed {
+    lassign $pin name pin_layers y
+    regexp {^([^\[]+)} $name -> base
+    if {[dict get $group_of $base] eq ""} continue
+    lassign [dict get $group_of $base] group_name layer north south
+    if {$pin_layers ne $layer} {
+      fail "pin $name on [join $pin_layers {, }], the $group_name group is on $layer"
+      incr misplaced
+    }
+    if {$y > $north + $tolerance || $y < $south - $tolerance} {
+      fail [format "pin %s at y %.3f um, outside the %s span from %.3f to %.3f um" $name $y $group_name $north $south]
+      incr misplaced
+    }
+  }
+
+  set order [lmap pin $placed { lindex $pin 0 }]
+  if {$order ne $expected} {
+    for {set rank 0} {[lindex $order $rank] eq [lindex $expected $rank]} {incr rank} {}
+    fail [format "pin order breaks at %s, number %d from the north, where the table has %s" \
+            [lindex $order $rank] [expr {$rank + 1}] [lindex $expected $rank]]
+    incr misplaced
+  }
+  if {!$misplaced} {
+    pass [format "%d pins in %d groups in order from north to south, each on its layer and in its span" \
+            [llength $placed] [llength $pin_groups]]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Cells and utilization
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,71 @@
+# ==============================================================================
+# write_views.tcl : top hand-off views of one corner
+# ==============================================================================
+
+# One session holds one corner, as for the partition, and each corner reads
+# the partition's view of the same corner. The platform's typical list holds
+# no partition view, so that one is read here.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set corner $::env(CORNERS)
+set name   $::env(DESIGN_NAME)
+set views  $::env(VIEW_DIR)
+file mkdir $views
+
+if {$corner eq "typical"} {
+  read_liberty -corner typical $::env(PART_VIEWS)/dm_partition_typical.lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+if {![llength [get_lib_cells -quiet */dm_partition]]} {
+  utl::error FLW 975 "no $corner view of dm_partition is loaded"
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The kit has one extraction rule set, so every corner reads the SPEF that the
+# final report extracted.
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The top SDC sets its input drivers whatever the caller, so set_driving_cell
+# is skipped while it is read. A driver on clk would be folded into every arc
+# of the model. The flow's setting that frees scan_en and test_mode is dropped,
+# so the SDC holds both at 0.
+set ::clock_tree_built 1
+unset -nocomplain ::env(FLOW_SCAN_PATHS_TIMED)
+
+rename ::set_driving_cell ::views_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_sdc $::env(TOP_DIR)/chubut_dm.sdc
+rename ::set_driving_cell ""
+rename ::views_set_driving_cell ::set_driving_cell
+
+# scan_en is left free, as in the partition's views, because the gate that
+# holds scan_out low outside shift would leave scan_out with no arc.
+unset_case_analysis [get_ports scan_en]
+
+# write_timing_model gives arcs only to clocks that enter at a port, so the
+# AXI ports would have none. axi_clk is removed and its registers are timed
+# from clk through the gate, which leaves the model's s_axi_* arcs on clk.
+delete_generated_clock [get_clocks axi_clk]
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
+  write_verilog -remove_cells [find_physical_only_masters] $views/$name.v
+  file copy -force $::env(TOP_DIR)/chubut_dm.sdc $views/$name.sdc
+  file copy -force $::env(TOP_DIR)/chubut_dm_shift.sdc $views/${name}_shift.sdc
+}
