@@ -58,6 +58,8 @@ step signoff_part_function  signoff_step build/ci/part_function \
 
 step transit                make --no-print-directory transit
 step transit_self_test      make --no-print-directory transit-self-test
+step budget_check           make --no-print-directory budget-check
+step budget_check_bad       make --no-print-directory budget-check-bad
 
 # ----------------------------------------------------------------------------
 # Flow through placement

@@ -27,13 +27,19 @@ proc optional {name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
 }
 
-# One corner per session, so that no generated clock mixes corners.
+# One corner and one mode per session, so that no generated clock mixes
+# corners and no case analysis mixes modes.
 set corner [setting FLAT_CORNER]
 switch -- $corner {
   slow    { set checks {setup hold} }
   fast    { set checks {hold} }
   default { give_up "corner $corner is neither slow nor fast" }
 }
+set mode [setting FLAT_MODE]
+if {$mode ni {func shift}} {
+  give_up "mode $mode is neither func nor shift"
+}
+set run "$mode mode, $corner corner"
 
 # ------------------------------------------------------------------------------
 # Netlists and libraries
@@ -109,7 +115,8 @@ set_timing_derate -late  1.10 -cell_delay -cell_check $memories
 
 # Endpoints inside a partition copy are named after its instance, every
 # other endpoint belongs to the spine.
-set groups [concat spine [lmap instance $partitions {get_full_name $instance}]]
+set instances [lsort [lmap instance $partitions {get_full_name $instance}]]
+set groups    [concat spine $instances]
 set endpoints [sta::endpoints]
 if {[llength $endpoints] == 0} {
   give_up "no timing endpoint after linking"
@@ -144,7 +151,7 @@ foreach check $checks {
 }
 
 puts ""
-puts "flat timing, $corner corner, [llength $endpoints] endpoints, parasitics: [expr {$extracted ? "extracted" : "none"}]"
+puts "flat timing, $run, [llength $endpoints] endpoints, parasitics: [expr {$extracted ? "extracted" : "none"}]"
 puts ""
 puts [format "%-12s %-6s %12s %14s %10s" group check "WNS (ps)" "TNS (ps)" failing]
 foreach check $checks {
@@ -161,63 +168,160 @@ foreach check $checks {
   puts [format "%-12s %-6s %12.1f %14.1f" all $check $design_worst $design_total]
   dict set summary $check [list $design_worst $design_total]
   if {$design_worst < 0} {
-    fail [format "%s WNS %.1f ps, TNS %.1f ps at the %s corner" $check $design_worst $design_total $corner]
+    fail [format "%s WNS %.1f ps, TNS %.1f ps, %s" $check $design_worst $design_total $run]
   }
 }
 
 # ------------------------------------------------------------------------------
-# Paths across the partition boundary
+# Slack across the partition boundary
 # ------------------------------------------------------------------------------
 
-# Hub registers reach the partition input registers through the input pins,
-# and the partition output registers reach the hub through the output pins.
-# Clock and scan pins are left out.
-set excluded {clk scan_en test_mode scan_in* scan_out*}
-set crossing [dict create]
-puts ""
-puts [format "%-12s %-6s %18s %18s" instance check "hub to part (ps)" "part to hub (ps)"]
-foreach instance $partitions {
-  set name [get_full_name $instance]
-  foreach direction {input output} {
-    set pins {}
-    foreach pin [get_pins -of_objects $instance -filter "direction == $direction"] {
-      set port [lindex [split [get_full_name $pin] /] end]
-      set keep 1
-      foreach pattern $excluded {
-        if {[string match $pattern $port]} { set keep 0 }
-      }
-      if {$keep} { lappend pins $pin }
-    }
-    dict set boundary $name $direction $pins
+# A path belongs to the copies in which it starts and ends. It runs into a
+# copy when it starts outside and ends inside, out of a copy when it starts
+# inside and ends outside, and is internal when both ends lie in one copy or
+# both at the top. A path from one copy to another runs out of the first and
+# into the second.
+proc owner {pin} {
+  set name [get_full_name $pin]
+  set first [lindex [split $name /] 0]
+  if {[string match */* $name] && $first in $::instances} {
+    return $first
   }
+  return top
+}
+
+# Startpoints are the clock pins of registers and SRAM macros and the input
+# ports. all_registers finds the macros by their clock-to-output arcs.
+set owners [concat $instances top]
+foreach name $owners {
+  dict set starts $name {}
+  dict set ends   $name {}
+}
+foreach pin [concat [all_registers -clock_pins] [all_inputs]] {
+  dict lappend starts [owner $pin] $pin
+}
+foreach pin $endpoints {
+  dict lappend ends [owner $pin] $pin
+}
+
+proc other_than {table name} {
+  set pins {}
+  dict for {key value} $table {
+    if {$key ne $name} { lappend pins {*}$value }
+  }
+  return $pins
+}
+
+# Path ends are freed by the next search, so each worst path is read and, if
+# it fails, written out at once.
+proc worst_paths {from to} {
+  set found {}
+  if {[llength $from] == 0 || [llength $to] == 0} {
+    return $found
+  }
+  set delay [expr {"setup" in $::checks ? "min_max" : "min"}]
+  set path_ends {}
+  foreach path_end [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1] {
+    set check [expr {[$path_end min_max] eq "max" ? "setup" : "hold"}]
+    set slack [get_property $path_end slack]
+    if {![dict exists $found $check] || $slack < [lindex [dict get $found $check] 0]} {
+      dict set found $check [list $slack [get_full_name [get_property $path_end startpoint]] \
+                                  [get_full_name [get_property $path_end endpoint]]]
+      dict set path_ends $check $path_end
+    }
+  }
+  dict for {check path_end} $path_ends {
+    if {[lindex [dict get $found $check] 0] < 0} {
+      sta::set_report_path_format full_clock_expanded
+      sta::redirect_string_begin
+      sta::report_path_end $path_end
+      dict lappend found text [sta::redirect_string_end]
+    }
+  }
+  return $found
+}
+
+set rows {}
+foreach name $instances {
+  lappend rows [list $name in       [other_than $starts $name] [dict get $ends $name]]
+  lappend rows [list $name out      [dict get $starts $name]   [other_than $ends $name]]
+  lappend rows [list $name internal [dict get $starts $name]   [dict get $ends $name]]
+}
+lappend rows [list top internal [dict get $starts top] [dict get $ends top]]
+
+set failing_paths {}
+set row_slack     {}
+foreach row $rows {
+  lassign $row name direction from to
+  set found [worst_paths $from $to]
   foreach check $checks {
-    set delay [expr {$check eq "setup" ? "max" : "min"}]
-    set row {}
-    foreach direction {input output} {
-      set paths [find_timing_paths -through [dict get $boundary $name $direction] -path_delay $delay -group_path_count 1]
-      if {[llength $paths] == 0} {
-        fail "no $check path through the $direction pins of $name"
-        lappend row "-"
-        continue
-      }
-      set slack [get_property [lindex $paths 0] slack]
-      lappend row [format %.1f $slack]
-      dict lappend crossing "$check $direction" [list $slack $name]
+    if {![dict exists $found $check]} {
+      fail "no $check path $direction $name, $run"
+      continue
     }
-    puts [format "%-12s %-6s %18s %18s" $name $check {*}$row]
+    dict set row_slack $name $direction $check [dict get $found $check]
+  }
+  if {[dict exists $found text]} {
+    lappend failing_paths {*}[dict get $found text]
   }
 }
+
+# Every path lies in a row, so the worst row must match the worst endpoint.
+# A path that none of the startpoints above begins would show here.
+foreach check $checks {
+  set table_worst 1e30
+  foreach row $rows {
+    lassign $row name direction
+    if {[dict exists $row_slack $name $direction $check]} {
+      set table_worst [expr {min($table_worst, [lindex [dict get $row_slack $name $direction $check] 0])}]
+    }
+  }
+  set design_worst [lindex [dict get $summary $check] 0]
+  if {abs($table_worst - $design_worst) > 0.05} {
+    fail [format "worst %s path of the boundary table %.1f ps, of the endpoints %.1f ps, %s" \
+      $check $table_worst $design_worst $run]
+  }
+}
+
+proc slack_text {name direction check} {
+  if {![dict exists $::row_slack $name $direction $check]} {
+    return "-"
+  }
+  return [format %.1f [lindex [dict get $::row_slack $name $direction $check] 0]]
+}
+
+set table {}
+lappend table "boundary slack, $run (ps)"
+lappend table ""
+lappend table [format "%-12s %-9s %10s %10s" instance direction setup hold]
+foreach row $rows {
+  lassign $row name direction
+  lappend table [format "%-12s %-9s %10s %10s" $name $direction \
+    [slack_text $name $direction setup] [slack_text $name $direction hold]]
+}
+puts ""
+puts [join $table \n]
 
 foreach check $checks {
-  foreach direction {input output} label {"hub to partition inputs" "partition outputs to hub"} {
-    if {![dict exists $crossing "$check $direction"]} continue
-    set slacks   [lsort -real -index 0 [dict get $crossing "$check $direction"]]
-    set negative [llength [lsearch -all -inline -regexp $slacks {^-}]]
-    lassign [lindex $slacks 0] slack name
-    if {$slack < 0} {
-      fail [format "%s %s: worst %.1f ps at %s, %d of %d copies negative" \
-        $check $label $slack $name $negative [llength $slacks]]
+  foreach direction {in out internal} label {"into a copy" "out of a copy" "inside one copy"} {
+    set negative 0
+    set worst_slack 1e30
+    foreach name $instances {
+      if {![dict exists $row_slack $name $direction $check]} continue
+      set slack [lindex [dict get $row_slack $name $direction $check] 0]
+      if {$slack < 0} { incr negative }
+      if {$slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_name  $name
+      }
     }
+    if {$worst_slack < 0} {
+      fail [format "%s %s: worst %.1f ps at %s, %d of %d copies negative, %s" \
+        $check $label $worst_slack $worst_name $negative [llength $instances] $run]
+    }
+  }
+  if {[dict exists $row_slack top internal $check] && [lindex [dict get $row_slack top internal $check] 0] < 0} {
+    fail [format "%s at the top alone: %s ps, %s" $check [slack_text top internal $check] $run]
   }
 }
 
@@ -225,17 +329,34 @@ foreach check $checks {
 # Worst paths
 # ------------------------------------------------------------------------------
 
-set report [expr {[optional FLAT_REPORT] ne "" ? $::env(FLAT_REPORT) : "flat_timing_$corner.rpt"}]
+set report [expr {[optional FLAT_REPORT] ne "" ? $::env(FLAT_REPORT) : "flat_timing_${mode}_$corner.rpt"}]
 file mkdir [file dirname $report]
+close [open $report w]
 foreach check $checks {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
   report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -format end >> $report
   report_checks -path_delay $delay -group_path_count 1 -fields {slew capacitance fanout} -format full_clock_expanded >> $report
-  set all_inputs  [concat {*}[lmap instance $partitions {dict get $boundary [get_full_name $instance] input}]]
-  set all_outputs [concat {*}[lmap instance $partitions {dict get $boundary [get_full_name $instance] output}]]
-  report_checks -through $all_inputs -path_delay $delay -format full_clock_expanded >> $report
-  report_checks -through $all_outputs -path_delay $delay -format full_clock_expanded >> $report
 }
+
+set channel [open $report a]
+puts $channel ""
+puts $channel [lindex $table 0]
+puts $channel ""
+puts $channel [format "%-12s %-9s %-6s %10s  %s" instance direction check slack "startpoint -> endpoint"]
+foreach row $rows {
+  lassign $row name direction
+  foreach check $checks {
+    if {![dict exists $row_slack $name $direction $check]} continue
+    lassign [dict get $row_slack $name $direction $check] slack start end
+    puts $channel [format "%-12s %-9s %-6s %10.1f  %s -> %s" $name $direction $check $slack $start $end]
+  }
+}
+if {[llength $failing_paths] > 0} {
+  puts $channel ""
+  puts $channel "failing boundary paths"
+  puts $channel [join $failing_paths \n]
+}
+close $channel
 puts ""
 puts "worst paths in $report"
 
@@ -245,12 +366,20 @@ puts "worst paths in $report"
 
 foreach check $checks {
   lassign [dict get $summary $check] design_worst design_total
-  puts [format "FIGURE flat_%s_wns_%s_ps %.1f" $check $corner $design_worst]
-  puts [format "FIGURE flat_%s_tns_%s_ps %.1f" $check $corner $design_total]
+  puts [format "FIGURE flat_%s_wns_%s_%s_ps %.1f" $check $mode $corner $design_worst]
+  puts [format "FIGURE flat_%s_tns_%s_%s_ps %.1f" $check $mode $corner $design_total]
+}
+foreach row $rows {
+  lassign $row name direction
+  foreach check $checks {
+    if {![dict exists $row_slack $name $direction $check]} continue
+    puts [format "FIGURE flat_%s_%s_%s_%s_%s_ps %s" $check $direction $mode $corner $name \
+      [slack_text $name $direction $check]]
+  }
 }
 if {$failures > 0} {
-  puts "FLAT TIMING FAIL ($corner corner, $failures failures[expr {$extracted ? "" : ", no parasitics"}])"
+  puts "FLAT TIMING FAIL ($run, $failures failures[expr {$extracted ? "" : ", no parasitics"}])"
   exit 1
 }
-puts "FLAT TIMING PASS ($corner corner)"
+puts "FLAT TIMING PASS ($run)"
 exit 0
