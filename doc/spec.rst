@@ -334,12 +334,19 @@ macro tree of its own several hundred ps deep. They are clocked instead from
 a small H-tree fed from the trunk ahead of the register tree, with a centre
 buffer on the spine, a tap on the spine between rows 1 and 2 and another
 between rows 3 and 4, and a branch from each tap to the ``clk`` pins of its
-four partitions. Every wire of it is repeated at most 40 um apart. Buffers
-ahead of the register tree's root and in front of the last repeater of each
-branch then balance every partition on the centre of its slow and fast
-offsets from the hub registers. The AXI clock gate is fed from the root
-delay chain, and buffers behind it bring the AXI registers to the mean of
-the hub registers.
+four partitions. Every wire of it is repeated at most 40 um apart, and
+every other clock net of both levels at most 50 um apart, which the
+floorplan and clocking description, Section 4.3, derives from the 60 ps
+clock slew at SS. Buffers ahead of the register tree's root and in front of
+the last repeater of each branch then balance every partition on the centre
+of its slow and fast offsets from the hub registers. The AXI clock gate is
+fed from the root delay chain, and buffers behind it bring the AXI
+registers to the mean of the hub registers.
+
+In the partition each bank clock gate has a buffer of its own, fed from the
+tree two levels above the nearest leaf buffer, so that the macros are
+clocked ahead of the flops that launch into them and their 50 ps hold time
+is met mostly by clock arrival.
 
 6.2 Resets
 ----------
@@ -487,24 +494,30 @@ inside the partition for one register and the cells next to the pin. The
 top's share carries the hub register's clock to output, the buffered wire to
 the pin, the 30 ps balance of Section 6.1 and the 40 ps setup uncertainty.
 
-The minimum delays cover hold against a hub register whose clock leads or
-lags the partition registers by the full 30 ps, with no wire between them,
-and keep 5 ps of hold margin in the partition for flat timing. The input
-minimum is the fastest clock to output of the kit at FF with its early
-derate (21.2 ps), less the balance and the margin. The output minimum asks
-the partition to hold its data for the largest hold time at FF (14.5 ps)
-plus the balance and the margin. The derivation is in the floorplan and
-clocking description, Section 4.2, and the budgets are given in the
-following table.
+The output minimum asks the partition to hold its data for the largest hold
+time at FF (14.5 ps) plus the 30 ps balance and 5 ps of margin. The stream
+inputs take a minimum of +20 ps, which the top delivers by padding its own
+few short paths near the hub, so that the eight partitions need no hold
+delay on each input bit. ``scan_in`` keeps the natural minimum of the
+fastest clock to output at FF with its early derate (21.2 ps), less the
+balance and the margin. The derivation is in the floorplan and clocking
+description, Section 4.2, and the budgets are given in the following table.
 
 ========  ============================================  ========  ========
 Group     Ports                                         Maximum   Minimum
 ========  ============================================  ========  ========
-Inputs    ``rst_n``, ``idx_*``, ``seq_grant*``,         875 ps    -14 ps
+Inputs    ``rst_n``, ``idx_*``, ``seq_grant*``,         875 ps    +20 ps
           ``dseq_*``, ``didx_grant*``, ``tbl_*``,
           ``cfg_*``
-Outputs   Pointers, answers, ``stat_*``                 875 ps    -50 ps
+Chain     ``scan_in``                                   875 ps    -14 ps
+Outputs   Pointers, answers, ``stat_*``, ``scan_out``   875 ps    -50 ps
 ========  ============================================  ========  ========
+
+In ``func`` the chain input carries no data, since ``scan_en`` is low, but
+its path is timed like any other. The top's ``scan_in`` budget of 625 ps
+(Section 7.1) leaves 250 ps for the port buffer and the repeated wire to the
+partition pin within the partition's 875 ps. In ``shift`` both levels give
+every port half of the 10 ns period.
 
 The same abstract serves all eight instances. It is placed R0 in the east
 column and MY in the west column, so its pin edge faces the spine in both,
