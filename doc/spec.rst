@@ -477,7 +477,7 @@ Ports                         Edge   Clock        Mode       Input       Output
 ``amp_in_*``, ``amp_out_*``   south  ``clk``      ``func``   560 ps      560 ps
 ``s_axi_*``                   east   ``axi_clk``  ``func``   1.25 ns     1.25 ns
 ``axi_clk_en``                west   ``clk``      ``func``   500 ps
-``scan_in``, ``scan_out``     west   ``clk``      ``func``   625 ps      625 ps
+``scan_in``, ``scan_out``     west   ``clk``      ``func``   450 ps      625 ps
 other ports                   any    ``clk``      ``shift``  5 ns        5 ns
 ============================  =====  ===========  =========  ==========  ==========
 
@@ -514,9 +514,11 @@ Outputs   Pointers, answers, ``stat_*``, ``scan_out``   875 ps    -50 ps
 ========  ============================================  ========  ========
 
 In ``func`` the chain input carries no data, since ``scan_en`` is low, but
-its path is timed like any other. The top's ``scan_in`` budget of 625 ps
-(Section 7.1) leaves 250 ps for the port buffer and the repeated wire to the
-partition pin within the partition's 875 ps. In ``shift`` both levels give
+its path is timed like any other. The top's ``scan_in`` budget of 450 ps
+(Section 7.1) leaves 425 ps for the port buffer and the repeated wire to the
+partition pin within the partition's 875 ps. The farthest partitions from
+the west edge took about 330 ps of it at SS on placement estimates, and the
+625 ps of earlier routes missed by 82 ps there. In ``shift`` both levels give
 every port half of the 10 ns period.
 
 The same abstract serves all eight instances. It is placed R0 in the east

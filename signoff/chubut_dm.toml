@@ -83,11 +83,16 @@ name     = ["axi_clk_en"]
 modes    = ["func"]
 input_ns = [0.0, 0.5]
 
-# Scan ports are static in func; half the core period keeps them timed.
+# Scan ports are static in func and stay timed. The chain input leaves the
+# wire to the farthest partition its time within the partition's budget.
 [[timing.port]]
-name      = ["scan_in*", "scan_out*"]
+name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.625]
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
 output_ns = [0.0, 0.625]
 
 # ----------------------------------------------------------------------------

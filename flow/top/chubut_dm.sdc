@@ -69,7 +69,9 @@ set_output_delay {*}$outside -min 0   $south_outputs
 set_input_delay  {*}$outside -max 500 [get_ports axi_clk_en]
 set_input_delay  {*}$outside -min 0   [get_ports axi_clk_en]
 
-set_input_delay  {*}$outside -max 625 [get_ports {scan_in[*]}]
+# The chain input runs from the west edge to partitions up to 400 um away,
+# which takes up to 330 ps at SS within the partition's 875 ps.
+set_input_delay  {*}$outside -max 450 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

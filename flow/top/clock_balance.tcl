@@ -338,30 +338,26 @@ proc delay_gate_output {gate cell count} {
 }
 
 # The AXI registers read 7 ps early here and 77 ps late on the extracted
-# tree of the third route, so they are aimed 80 ps early. One buffer gives
-# the step, the bulk follows at once, then single buffers close the rest.
+# tree of the third route, so they are aimed 80 ps early. The delay chain
+# grows one BUFx24 at a time, since its step grows along the chain and a
+# bulk insertion overshot by 80 ps, and single BUFx2 close the rest.
 set axi_target_ps -80.0
 set offset [axi_offsets]
 report_offsets "before" "AXI registers" $offset
 set added 0
-if {[dict get $offset slow] < $axi_target_ps - $margin_ps} {
-  delay_gate_output $gate $root_cell 1
-  set added 1
-  set step [expr {[dict get [axi_offsets] slow] - [dict get $offset slow]}]
-  set offset [axi_offsets]
-  if {$step > 1.0} {
-    set bulk [expr {int(floor(($axi_target_ps - [dict get $offset slow]) / $step)) - 1}]
-    if {$bulk > 0} {
-      delay_gate_output $gate $root_cell $bulk
-      incr added $bulk
-      set offset [axi_offsets]
-    }
-  }
-}
+set step 0.0
 while {[dict get $offset slow] < $axi_target_ps - $margin_ps && $added < 4 * $max_buffers} {
-  delay_gate_output $gate $buffer_cell 1
+  set now [dict get $offset slow]
+  set cell $root_cell
+  if {$now + $step > $axi_target_ps + $margin_ps} {
+    set cell $buffer_cell
+  }
+  delay_gate_output $gate $cell 1
   incr added
   set offset [axi_offsets]
+  if {$cell eq $root_cell} {
+    set step [expr {[dict get $offset slow] - $now}]
+  }
 }
 if {$added} {
   report_offsets "after $added buffers" "AXI registers" $offset
