@@ -47,8 +47,10 @@ foreach entry $::bank_gates {
     set feed [[[$driver getInst] findITerm A] getNet]
   }
 
+  # Stacked on the gate, the buffer's pins sat so close to the gate's that
+  # two of the sixteen pairs broke V1.S.2, so it goes beside the gate.
   set buffer [odb::dbInst_create $block $feed_master ${name}_clkbuf]
-  $buffer setLocation $gate_x $gate_y
+  $buffer setLocation [expr {[[$gate getBBox] xMax] + [ord::microns_to_dbu 0.216]}] $gate_y
   $buffer setPlacementStatus PLACED
   set gate_net [odb::dbNet_create $block ${name}_clk]
   $gate_net setSigType CLOCK
