@@ -10,11 +10,13 @@ Chubut-DM Own Sign-off Checks
 1 Design
 ========
 
-Chubut-DM is signed off by the sign-off command at each level and by five
+Chubut-DM is signed off by the sign-off command at each level and by six
 scripts of the project, which measure what the command does not: the control
 outputs around every reset in a four-state simulation, the SLVT share, the
 slew on the clock tree at both corners, timing across both levels with every
-partition copy, and the scan chains. Each script reads the databases or
+partition copy, the scan chains, and the agreement of the partition port
+budgets between the partition SDC, its sign-off configuration and the
+specification. Each script reads the databases or
 netlists that the flow leaves, prints one result line with its figure
 (``FIGURE name value``) and exits with a non-zero status when it fails. A
 script that cannot run, because a file is missing, a tool stops or its output
@@ -32,6 +34,7 @@ SLVT share       ``slvt_share.tcl``            ``slvt-share``              OpenR
 Clock slew       ``clock_slew.tcl``            ``clock-slew``              OpenROAD
 Flat timing      ``flat_timing.tcl``           ``flat-timing``             OpenSTA
 Scan shift       ``scan_shift.py``             ``scan-shift``              Python, Icarus
+Port budgets     ``budget_check.py``           ``budget-check``            Python
 ===============  ============================  ==========================  ===============
 
 ``make checks`` runs every check on the final databases (``6_final.odb`` and
@@ -148,28 +151,52 @@ session prints ``FIGURE clock_slew_LEVEL_MODE_CORNER_ps``.
 5 Flat timing
 =============
 
-One OpenSTA session for each corner reads the kit's Liberty files of that
-corner with the SRAM's typical view, the partition netlist, then the top
-netlist, and links ``chubut_dm``. It reads the top's SPEF and the
-partition's SPEF once for every copy (``read_spef -path u_part_w1`` and so
-on), the top's ``func`` SDC, and propagates every clock. The SRAM copies get
-the 10% derate of the partition's own constraints, because the SRAM has a
-typical view only. The slow corner is checked for setup and hold, the fast
-corner for hold.
+One OpenSTA session runs for each mode (``func``, ``shift``) and corner, four
+in all, on netlists written once for the four runs. Each reads the kit's
+Liberty files of its corner with the SRAM's typical view, the partition
+netlist, then the top netlist, and links ``chubut_dm``. It reads the top's
+SPEF and the partition's SPEF once for every copy (``read_spef -path
+u_part_w1`` and so on), the top's SDC of that mode, and propagates every
+clock. The SRAM copies get the 10% derate of the partition's own
+constraints, because the SRAM has a typical view only. The slow corner is
+checked for setup and hold, the fast corner for hold.
 
-The script reports the worst and total negative slack of the endpoints in
-each partition copy and in the spine. Paths across the partition boundary are
-reported per copy in two directions: from the hub through the copy's input
-pins (all but ``clk``, ``scan_en``, ``test_mode`` and ``scan_in``) and from
-the copy's output registers through its output pins (all but ``scan_out``).
-The worst paths are written to ``build/checks/flat_timing/CORNER.rpt``.
+Every path is classed by where it starts and ends. A path runs into a copy
+when it starts outside the copy and ends inside it, and out of a copy when
+it starts inside and ends outside. It is internal when both ends lie in one
+copy, or both at the top outside every copy. A path from one copy to
+another counts as out of the first and into the second. Startpoints are the
+clock pins of registers and SRAM macros and the input ports. The worst
+setup slack (slow corner only) and hold slack of each class is reported for
+every copy and once for the top, with its startpoint and endpoint, and the
+full path of every failing class is written to
+``build/checks/flat_timing/MODE-CORNER.rpt``. ``make flat-timing`` joins the
+four runs into ``build/checks/flat_timing/boundary.txt``, one row for each
+instance, direction, corner and mode.
 
 The specification's limit is that no path in any of the eight copies has
-negative setup or hold slack, with one partition variant. The check fails on
-any negative slack, when the top does not hold eight copies, and when either
-SPEF is missing, in which case the figures are printed as not sign-off
-figures. The figures are ``FIGURE flat_CHECK_wns_CORNER_ps`` and
-``FIGURE flat_CHECK_tns_CORNER_ps``.
+negative setup or hold slack in either mode, with one partition variant.
+The check fails on any negative slack, when the top does not hold eight
+copies, when either SPEF is missing, when a class has no path, when the
+worst class differs from the worst endpoint, and when a run ends without
+its verdict or leaves fewer than 25 rows in the boundary table. The figures
+are ``FIGURE flat_CHECK_wns_MODE_CORNER_ps`` and
+``FIGURE flat_CHECK_tns_MODE_CORNER_ps`` for the design and
+``FIGURE flat_CHECK_DIRECTION_MODE_CORNER_INSTANCE_ps`` for each row.
+
+5.1 Port budgets
+----------------
+
+``make budget-check`` (``scripts/budget_check.py``) reads the modes and
+their SDCs from the partition's sign-off configuration. From each SDC it
+reads the ``set_input_delay`` and ``set_output_delay`` of every port group.
+Each group is compared with the configuration entry that names its ports,
+or else the ``*`` entry, and with the row of the specification's partition
+ports table that names them. A budget in percent is taken of the delays'
+clock period. The check fails where a minimum or maximum differs, where a
+group has no budget, where an entry or row matches no group, and where a
+port delay cannot be read. ``FIGURE budget_mismatches`` is the number of
+differences.
 
 6 Scan shift
 ============
@@ -227,10 +254,13 @@ SLVT share     ``slvt_swapped_cells.tcl``          Every second LVT cell of the 
                                                    partition swapped to SLVT
 Clock slew     ``clock_slew_tight.sdc``            A 5 ps clock-path transition     Clock pins over 5.0 ps        ``clock-slew-bad``
                                                    limit
-Flat timing    ``flat_timing_uncertainty.sdc``     100 ns of setup uncertainty      Setup WNS below -90 ns        ``flat-timing-bad``
+Flat timing    ``flat_timing_uncertainty.sdc``     100 ns of setup uncertainty      Setup WNS and 25 boundary     ``flat-timing-bad``
+                                                                                    setup slacks below -90 ns
 Scan shift     ``scan_broken_chain.v``             16 chains through eight small    Chain 5 broken at             ``scan-shift-bad``
                                                    partitions, the first flop of    ``scan_in[5]``
                                                    chain 5 tied off
+Port budgets   ``budget_wider_output.toml``        A 900 ps output maximum in the   ``func`` output maximum       ``budget-check-bad``
+                                                   configuration                    differs
 =============  ==================================  ===============================  ============================  ======================
 
 8 Results

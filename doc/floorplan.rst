@@ -240,9 +240,9 @@ M1     horizontal  0.018 um   0.54 um   rails on every row
 M2     horizontal  0.018 um   0.54 um   rails on every row
 M5     vertical    0.12 um    5.4 um    straps in spine and channels
 M6     horizontal  0.288 um   5.4 um    straps in spine and channels
-M7     vertical    0.544 um   10.8 um   straps over everything
+M7     vertical    0.544 um   10.8 um   straps, cut at the keep-out
 M8     horizontal  1.6 um     21.6 um   straps over everything
-M9     vertical    1.6 um     21.6 um   straps, supply pins of the top
+M9     vertical    1.6 um     10 um     straps, supply pins of the top
 =====  ==========  =========  ========  ==================================
 
 The V6 cuts between M6 and M7 use a cut pitch of 0.34 x 0.08 um and the V8
@@ -345,13 +345,13 @@ input and an output slew of about 11 ps plus 1.95 ps/fF of load at SS. The
 following table gives the longest segment that stays within the 60 ps limit
 on each layer that the clock routes use, with the kit's wire figures.
 
-=====  ==========  ==========  =============  ===============
-Layer  Resistance  Capacitance Slew at 40 um  Longest segment
-=====  ==========  ==========  =============  ===============
-M3     36.3 ohm/um 0.154 fF/um 29 ps          80 um
-M4     20.3 ohm/um 0.189 fF/um 29 ps          90 um
-M5     19.3 ohm/um 0.172 fF/um 28 ps          95 um
-=====  ==========  ==========  =============  ===============
+=====  ============  ============  =============  ===============
+Layer  Resistance    Capacitance   Slew at 40 um  Longest segment
+=====  ============  ============  =============  ===============
+M3     36.3 ohm/um   0.154 fF/um   29 ps          80 um
+M4     20.3 ohm/um   0.189 fF/um   30 ps          88 um
+M5     19.3 ohm/um   0.172 fF/um   28 ps          95 um
+=====  ============  ============  =============  ===============
 
 A repeater every 40 um therefore leaves half the segment length in hand on
 the worst layer, for branch points that drive two or four repeaters and for

@@ -668,11 +668,13 @@ The macro power follows from the kit's Liberty view, which charges
 cycle or 2.15 mW at 800 MHz. Each bank clock is therefore gated by its bank
 select. A table copy makes at most one read per cycle, and for the default
 composition its banks take 20% to 28% of the reads, so each copy clocks one
-macro per cycle. Power and IR are computed from the kit view with the gated
-clocks, and no macro figure is added. This gives 8.6 mW per partition and
-68.8 mW for the block, against 38.4 mW from the 1.2 mW per macro read of the
-specification, about 1.8 times as much. The view adds 0.129 mW of leakage per
-macro. These figures rest on a typical-only macro view and are estimates.
+macro per cycle. With the gated clocks the view gave 2.48 mW for the
+sixteen macros of a partition under the workload (partition_route_fourth),
+below the 4.8 mW that the specification's 1.2 mW per read gives for the four
+table reads of a cycle. The partition's power and IR are therefore computed
+with 0.3 mW added to each macro, 4.8 mW a partition, on top of the view's
+own figure. The view adds 0.129 mW of leakage per macro. These figures rest
+on a typical-only macro view and are estimates.
 
 10 Transit and throughput
 =========================
