@@ -20,21 +20,24 @@ bank is an estimate. Overflow is global-route overflow and DRC is the router's c
 both blank until those stages have run. Area is the standard-cell area with
 taps, without macros.
 
-========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
-Run                       Stage        WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC    Area (um2)  Commit
-========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
-partition_place_first     placement    +208.3      0         -16.5                        2,239       52d9c12
-top_place_first           placement    +132.9      0         +13.5                        1,957       755a195
-partition_cts_bank_gates  clock tree   +55.9       0         +10.0                                    168b473
-partition_route_first     GDS          +47.9       0         -6.7        0         0      2,385       168b473
-partition_route_second    GDS          +18.0       0         +6.6        0         0      2,406       437b4d6
-top_place_scan            placement    +167        0         +13.1                                    e27392b
-top_route_first           GDS          -78.3       -78.3     -11.3       0         0      2,041       6a32bf8
-partition_route_third     GDS          +37.6       0         +1.6        0         0      2,358       f83a9e8
-top_route_second          GDS          +72.7       0         +5.9        0         0      2,027       8c34166
-partition_cts_slew_trials detail route +62.9       0         +2.4                   0                  f83a9e8
-top_route_third           GDS          +5.0        0         +7.0        0         0      2,074       509ec10
-========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
+==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
+Run                         Stage        WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC    Area (um2)  Commit
+==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
+partition_place_first       placement    +208.3      0         -16.5                        2,239       52d9c12
+top_place_first             placement    +132.9      0         +13.5                        1,957       755a195
+partition_cts_bank_gates    clock tree   +55.9       0         +10.0                                    168b473
+partition_route_first       GDS          +47.9       0         -6.7        0         0      2,385       168b473
+partition_route_second      GDS          +18.0       0         +6.6        0         0      2,406       437b4d6
+top_place_scan              placement    +167        0         +13.1                                    e27392b
+top_route_first             GDS          -78.3       -78.3     -11.3       0         0      2,041       6a32bf8
+partition_route_third       GDS          +37.6       0         +1.6        0         0      2,358       f83a9e8
+top_route_second            GDS          +72.7       0         +5.9        0         0      2,027       8c34166
+partition_cts_slew_trials   detail rte   +62.9       0         +2.4                   0                  f83a9e8
+top_route_third             GDS          +5.0        0         +7.0        0         0      2,074       509ec10
+partition_route_fourth      GDS          +111.6      0         +6.8        0         0      2,269       e894b70
+partition_route_fifth       GDS          +113.3      0         +3.4        0         0      2,226       c3387c3
+partition_route_sixth       GDS          +116.4      0         +6.2        0         0      2,227       6adfa43
+==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records
 =========
