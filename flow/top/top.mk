@@ -182,3 +182,80 @@ top-picture:
 	  $(OPENROAD) $(TOP_DIR_SCRIPTS)/picture_dump.tcl
 	$(PYTHON_EXE) $(TOP_DIR_SCRIPTS)/picture_draw.py $(TOP_WORK)/picture_$(PICTURE_STAGE).csv \
 	  $(FLOW_ROOT)/runs/img/top_$(PICTURE_STAGE).png
+
+# ------------------------------------------------------------------------------
+# Timing ECO
+# ------------------------------------------------------------------------------
+
+# The ECO repairs the routed top in a flow variant of its own, so the base
+# stays as routed and sign-off reads eco/6_final.odb and eco/6_final.gds.
+# Like the reports, it never builds the base. Its stamp fails while the
+# routed top is missing, and make signoff runs top-final first.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/chubut_dm/eco
+TOP_ECO_OBJECTS = $(TOP_WORK)/objects/asap7/chubut_dm/eco
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/chubut_dm/eco
+TOP_ECO_REPORT  = $(TOP_ECO_REPORTS)/eco.rpt
+TOP_ECO_SPEF    = $(TOP_ECO_OBJECTS)/routed.spef
+TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO_RUN     = $(TOP_ECO_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/eco.tcl \
+                    ECO_REPORT=$(TOP_ECO_REPORT).new ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
+
+# Clock pin slew limit at the typical corner in ps, the specification's for
+# ASAP7.
+TOP_ECO_CLOCK_SLEW = 60
+
+# Repair passes as mode:corner:actions, in this order. Clock pins come first,
+# since their repeaters move the latencies that the other passes repair
+# against. Setup at SS is repaired again last, after the fast corner's hold
+# buffers.
+TOP_ECO_PASSES  = func:typical:clock func:slow:design,setup,hold shift:slow:setup,hold \
+                  func:fast:hold shift:fast:hold func:slow:setup
+TOP_ECO_VIEWS   = func:slow func:fast func:typical shift:slow shift:fast shift:typical
+
+# With nothing to repair, the routed top's results are the ECO's.
+TOP_ECO_COPIES  = 6_final.odb 6_final.sdc 6_final.spef 6_final.def 6_final.v 6_final.gds
+
+TOP_STAGE_eco   = $(TOP_DIR_SCRIPTS)/eco.tcl $(TOP_DIR_SCRIPTS)/chubut_dm.sdc \
+                  $(TOP_DIR_SCRIPTS)/chubut_dm_shift.sdc $(filter %.lib,$(PART_VIEW_FILES)) \
+                  $(TOP_RESULTS)/6_final.odb
+
+# $(call TOP_ECO_FIGURES,label,database,spef) adds a line of figures for
+# each mode and corner to the report.
+TOP_ECO_FIGURES = for view in $(TOP_ECO_VIEWS); do \
+                    $(TOP_ECO_RUN) ECO_STEP=report ECO_LABEL=$(1) ECO_MODE=$${view%:*} CORNERS=$${view\#*:} \
+                      ECO_INPUT=$(2) ECO_SPEF=$(3) RUN_LOG_NAME_STEM=eco_$(1)_$${view/:/_} run || exit 1; \
+                  done
+
+.PHONY: top-eco
+
+top-eco: $(TOP_ECO_REPORT)
+
+$(TOP_ECO_REPORT): $(TOP_STAMPS)/eco.sha1
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_OBJECTS) $(TOP_ECO_REPORTS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_OBJECTS) $(TOP_ECO_REPORTS)
+	$(TOP_ECO_RUN) ECO_STEP=extract ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO_SPEF) \
+	  RUN_LOG_NAME_STEM=eco_extract run
+	$(call TOP_ECO_FIGURES,before,$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF))
+	input=$(TOP_RESULTS)/6_final.odb; pass=0; \
+	for item in $(TOP_ECO_PASSES); do \
+	  pass=$$((pass + 1)); \
+	  IFS=: read mode corner actions <<< "$$item"; \
+	  $(TOP_ECO_RUN) ECO_STEP=repair ECO_MODE=$$mode CORNERS=$$corner ECO_ACTIONS="$${actions//,/ }" \
+	    ECO_INPUT=$$input ECO_OUTPUT=$(TOP_ECO_OBJECTS)/7_repair_$$pass.odb ECO_SPEF=$(TOP_ECO_SPEF) \
+	    RUN_LOG_NAME_STEM=eco_repair_$$pass run || exit 1; \
+	  input=$(TOP_ECO_OBJECTS)/7_repair_$$pass.odb; \
+	done; \
+	$(TOP_ECO_RUN) ECO_STEP=route ECO_INPUT=$$input ECO_OUTPUT=$(TOP_ECO_RESULTS)/7_eco.odb \
+	  RUN_LOG_NAME_STEM=eco_route run
+	if [ -f $(TOP_ECO_RESULTS)/7_eco.odb ]; then \
+	  cp $(TOP_ECO_RESULTS)/7_eco.odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+	  $(TOP_ECO_ORFS) do-6_report do-gds; \
+	else \
+	  for file in $(TOP_ECO_COPIES); do cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/$$file || exit 1; done; \
+	  echo "copy    nothing was repaired, so the ECO results are copies of the routed top" >> $(TOP_ECO_REPORT).new; \
+	fi
+	$(call TOP_ECO_FIGURES,after,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef)
+	mv $(TOP_ECO_REPORT).new $@
+	cat $@
