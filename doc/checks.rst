@@ -309,25 +309,35 @@ output. All 21,125 scan flops of the design lie on no chain.
 8.2 Final databases
 -------------------
 
-``make -k checks`` ran on the final databases of the partition's third route
-and the top's third route, with their SPEF. The results are given in the
-following table.
+``make -k checks check-floorplan-part`` ran on the final databases of
+partition_route_sixth and top_route_fourth, with their SPEF, and the flat
+runs in ``shift`` ran again once the script gave the AXI clock its source
+latency. The results are given in the following table.
 
 ====================  ==========================================================  ======
 Check                 Figure                                                      Result
 ====================  ==========================================================  ======
 Reset, netlists       0 failing samples after each reset alone and both together  PASS
-SLVT share            5.16% overall, partition 4.96%, top 6.93%                   PASS
-Clock slew            partition 110.6 ps at SS and 119.3 ps at FF, top 161.1 ps   FAIL
-                      at SS and 174.9 ps at FF, against 60 ps
-Flat timing, SS       setup -123.5 ps (``scan_in[0]`` to a partition's first      FAIL
-                      scan flop), hold +26.2 ps
-Flat timing, FF       hold +1.6 ps                                                PASS
-Scan shift            16 of 16 chains, 1,320 to 1,321 flops, 1,385 shift cycles   PASS
+SLVT share            5.82% overall, partition 5.59%, top 7.74%                   PASS
+Clock slew            partition 46.1 ps at SS and FF, top 51.6 ps at SS and       PASS
+                      49.6 ps at FF, in both modes, against 60 ps
+Flat timing, func     setup +64.0 ps at SS, hold +29.5 ps at SS, +3.9 ps at FF    PASS
+Flat timing, shift    hold +29.5 ps at SS, +3.9 ps at FF                          PASS
+Scan shift            16 of 16 chains, longest 1,321 flops                        PASS
+Utilization           56.0% of the partition's rows, against 54% + 2 points       PASS
 ====================  ==========================================================  ======
 
-The utilization check of the partition read 59.1% on the final database
-against 54% and a tolerance of 2 points, and 54.0% at placement.
+The worst boundary rows of ``boundary.txt`` are given in the following
+table. Every instance has one abstract and no variant.
+
+=============  =========  ======  =====  =========  ========
+Instance       Direction  Corner  Mode   Setup      Hold
+=============  =========  ======  =====  =========  ========
+top            internal   fast    both   ..         +3.9 ps
+``u_part_w2``  out        fast    both   ..         +4.8 ps
+every copy     internal   fast    both   ..         +6.2 ps
+``u_part_e1``  in         slow    func   +64.0 ps   +77.3 ps
+=============  =========  ======  =====  =========  ========
 
 The port delays in the flat run refer to the mean clock arrival over every
 register of the flat design, the partition copies included, whereas the

@@ -11,16 +11,14 @@ and two dematcher engines with their own table copies in 16 SRAM macros
 
 ![Routed top level](runs/img/top_6_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size. The
-partition gives SIGNOFF PASS (partition_route_third, run at f83a9e8). The top
-(top_route_third, run at 509ec10) passes every sign-off check but three,
-which stand open in `signoff/pending`: hold in scan shift misses by 8.3 ps on
-five AXI inputs, one flop's clock pin has 71.4 ps of slew at TT against 60
-ps, and the 16 `scan_in` ports reach the partitions without a port buffer.
-Of the project's own checks the clock slew (60 ps at every tree pin), the
-partition's utilization on the final database and flat setup at SS on a
-scan path fail. Every miss stands in `signoff/pending` with its figure and
-cause.
+**Status: signed off.** Both levels give SIGNOFF PASS: the partition on its
+sixth route (partition_route_sixth, 28 checks) and the top on its fourth
+route (top_route_fourth, 29 checks), with the figures recorded in
+`runs/signoff.csv`. Every own check passes on the same final databases, and
+`signoff/pending` is empty. The figures below were made by the flow as of
+6adfa43 and the own checks as of 2e55728. They do not yet come from one
+`make signoff` run from a clean checkout, which is the release run still to
+be made (see Open points).
 
 The RTL is frozen at f83a9e8. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
@@ -31,44 +29,63 @@ The figures are those of the runs named, from the sign-off command unless
 marked as the project's own check. Figures through a bank rest on the SRAM's
 typical timing view only and are estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | partition_route_third, f83a9e8 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, slack, clocks and electrical open | top_route_third, 509ec10 |
-| Setup at SS, partition | WNS >= 0 at 1.25 ns | +37.6 ps | partition_route_third |
-| Hold at FF, partition | >= 0 | +1.6 ps | partition_route_third |
-| Setup at SS, top | WNS >= 0 | +5.0 ps | top_route_third |
-| Hold, top, func SS / func FF / shift SS | >= 0 | +28.2 / +7.0 / -8.3 ps | top_route_third |
-| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF | setup -123.5 ps at SS (scan_in[0] into u_part_w1 in func), hold +26.2 ps at SS and +1.6 ps at FF | `make flat-timing`, top_route_third |
-| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 22.1 ps at SS, 7.9 ps at FF | `make top-clock-report`, top_route_third |
-| Clock pin slew at TT (sign-off) | 60 ps | partition passes, top 71.4 ps on 1 of 2,073 pins | both runs |
-| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 110.6 / 119.3 ps, top 161.1 / 174.9 ps | `make clock-slew` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition_route_sixth |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top_route_fourth |
+| Setup at SS, partition | WNS >= 0 at 1.25 ns | +116.4 ps | partition_route_sixth |
+| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +6.2 ps in both modes | partition_route_sixth |
+| Setup at SS, top | WNS >= 0 | +104.8 ps | top_route_fourth |
+| Hold, top, SS / FF | >= 0 | +29.5 / +3.9 ps in func, +27.0 / +3.9 ps in shift | top_route_fourth |
+| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +64.0 ps, hold +29.5 ps SS and +3.9 ps FF; shift hold +29.5 ps SS and +3.9 ps FF | `make flat-timing`, top_route_fourth |
+| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 12.3 ps at SS, 22.3 ps at FF | `make top-clock-report`, top_route_fourth |
+| Clock pin slew (sign-off) | 60 ps | partition 17.5 ps, top 38.0 ps | both runs |
+| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 46.1 / 46.1 ps, top 51.6 / 49.6 ps | `make clock-slew`, both runs |
 | Throughput, matcher and dematcher | >= 12.8 G amplitudes/s | 12.800 and 12.800 | bench test=workload |
-| Bench runs on RTL and netlists | all pass | 10 of 10 on RTL, gate-level runs pass on both levels | sign-off bench, gatesim |
+| Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim |
 | Mutants | 26 of 30, 14 of 20 in control | pass on both levels | sign-off mutants |
-| Coverage | 90% of lines and branches | partition 100% and 98.7%, top 100% and 99.7% | sign-off coverage |
+| Coverage | 90% of lines and branches | partition 100% and 98.7% | sign-off coverage |
 | Transit, port register to partition register and back | at most 5 cycles | 3 to 4 | `make transit` |
-| Partition utilization (own check) | 54% of the area left by macros and halos | 54.0% placed, 59.1% on the final database | partition_route_third |
-| SLVT share (own check) | at most 32% of cells | 5.16% overall, partition 4.96%, top 6.93% | `make slvt-share`, both final databases |
-| Static IR drop | 1% partition, 2% top (3% shared) | 0.76% partition, 1.11% top | sign-off ir |
-| Power from the workload | recorded | 8.14 mW a partition, 70.0 mW for the block | sign-off power |
-| DRC and LVS | clean | both levels pass (top DRC on 405 of 2,025 windows) | sign-off drc, lvs |
-| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, 1,320 to 1,321 flops, 21,125 scan flops | `make scan-shift`, top_route_third |
-| Four-state reset check (own check) | no control output unknown | 0 failures on RTL and on both final netlists | `make reset-xcheck`, `make reset-xcheck-netlist` |
+| Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 56.0% on the final database (2,323 of 4,149 um2) | partition_route_sixth |
+| SLVT share (own check) | at most 32% of cells | 5.82% overall, partition 5.59%, top 7.74% | `make slvt-share`, both final databases |
+| Static IR drop | 1% partition, 2% top (3% shared) | 0.65% partition, 1.75% top | sign-off ir |
+| Power from the workload | recorded | 12.88 mW a partition, 108.0 mW for the block | sign-off power |
+| DRC and LVS | clean | both levels pass (the top's deck on a sample of windows) | sign-off drc, lvs |
+| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, longest 1,321 flops, 21,125 scan flops | `make scan-shift`, top_route_fourth |
+| Four-state reset check (own check) | no control output unknown | 0 failures on both final netlists | `make reset-xcheck-netlist` |
+| Partition port budgets (own check) | SDC, sign-off configuration and specification agree | 0 differences | `make budget-check` |
 | Channels between partitions (own check) | at most 10 um | 9.18 um | `make check-floorplan` |
 | Keep-out 30 x 30 um (own check) | clear of cells and M1 to M7 wires | clear of cells, blocked on M1 to M7 | `make check-floorplan` |
 
-The outline of each level is given in the following table.
+The power counts 4.8 mW in each partition on top of the SRAM view's own
+figure, the specification's 1.2 mW per read at the four table reads of a
+cycle, so that power and IR rest on at least that current.
 
-| Level | Die | Core | Cells placed |
+The outline and cells of each level are given in the following table. Logic
+cells are those of the sign-off command, without fill, tap and decap cells.
+The block's 122,298 logic cells are 8 x 14,071 in the partitions and 9,730 at
+the top.
+
+| Level | Die | Core | Cells |
 |---|---|---|---|
-| Partition | 193.86 x 92.34 um (17,901 um2) | 191.70 x 90.18 um (17,288 um2) | 17,937 (15,195 from synthesis) |
-| Top | 449.82 x 444.42 um (199,909 um2) | 197,982 um2 | 16,172 at the top, 122,298 on both levels |
+| Partition | 193.86 x 92.34 um (17,901 um2) | 191.70 x 90.18 um (17,288 um2) | 15,195 from synthesis, 14,071 logic cells and 16,213 placed cells on the final database |
+| Top | 449.82 x 444.42 um (199,909 um2) | 197,982 um2 | 10,438 from synthesis, 9,730 logic cells and 15,172 placed cells at the top |
 
-The trial synthesis gave 15,600 cells per partition against the plan's
-22,000, with the function complete at two engine pairs, the largest count
-that the plan allows. The specification gives the measured size, and the
-design is neither padded nor cut.
+## Open points
+
+- The release run, one `make signoff` from a clean checkout at one commit,
+  has not been made. The figures above come from runs of the same flow in
+  stages, each restarted where its inputs changed.
+- FF hold keeps +3.9 ps at the top, which the flat run reads too. The
+  partition keeps +6.2 ps. The top still carries 3,065 hold buffers, 1,336
+  of them on scan inputs, since its chains are not regrouped by clock leaf
+  as the partition's are.
+- Partition utilization stands exactly at its limit (55.99%).
+- The post-route ECO stage (`make top-eco`) found nothing to repair on the
+  fourth top route and copied it. It is not yet part of `make signoff`, and
+  sign-off reads the routed database directly. Its one repair so far was on
+  a copy of the third route (runs/top_eco_trial.rst).
+- The top's Liberty view in the hand-off was not compared with flat timing.
 
 ## Test command
 
@@ -84,7 +101,8 @@ with its bad inputs. It ends with a line `ci: N passed, N failed`.
 `make signoff` builds both levels to GDS from the checkout, writes the
 partition's views, runs the sign-off command on each level and then the
 project's own checks. It takes about two hours at 8 threads and runs outside
-CI.
+CI. `make handoff` then collects the views for chip integration into
+`build/handoff`, with a manifest of checksums (integration notes, Section 6).
 
 ## Tools
 
