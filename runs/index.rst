@@ -38,7 +38,7 @@ partition_route_fourth      GDS          +111.6      0         +6.8        0    
 partition_route_fifth       GDS          +113.3      0         +3.4        0         0      2,226       c3387c3
 partition_route_sixth       GDS          +116.4      0         +6.2        0         0      2,227       6adfa43
 top_route_fourth            GDS          +104.8      0         +3.9        0         0      2,025       6adfa43
-top_eco_trial               ECO          +18.2       0         +6.3                  0                  818a12b
+top_eco_trial               ECO          +18.2       0         +7.0                  0                  818a12b
 ==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records
