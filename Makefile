@@ -60,13 +60,19 @@ include scripts/Makefile.checks
 # before it fails, and the target fails when any of them did.
 SIGNOFF_OUT ?= build/signoff
 
+# Thread counts of the recorded sign-off runs. Placement and routing repeat
+# exactly only at a fixed count, so each level keeps the count of its run.
+PART_THREADS ?= 8
+TOP_THREADS  ?= 10
+
 signoff:
-	$(MAKE) part-final part-abstract FLOW_THREADS=$(FLOW_THREADS)
-	$(MAKE) top-final FLOW_THREADS=$(FLOW_THREADS)
+	$(MAKE) part-final part-abstract FLOW_THREADS=$(PART_THREADS)
+	$(MAKE) top-final top-eco FLOW_THREADS=$(TOP_THREADS)
 	failed=0; \
 	signoff run signoff/dm_partition.toml --out $(SIGNOFF_OUT)/dm_partition || failed=1; \
 	signoff run signoff/chubut_dm.toml --out $(SIGNOFF_OUT)/chubut_dm || failed=1; \
-	$(MAKE) -k checks check-floorplan-part transit top-clock-report TOP_CLOCK_STAGE=6_final || failed=1; \
+	$(MAKE) -k checks check-floorplan-part transit top-clock-report TOP_CLOCK_STAGE=6_final \
+	  TOP_CLOCK_VARIANT=eco || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

@@ -9,13 +9,14 @@ HANDOFF_TIMING ?= $(CHECKS_BUILD)/flat_timing
 # Top views
 # ------------------------------------------------------------------------------
 
-# Views come from the final top, one corner to a session, each with the
+# Views come from the final top (the ECO stage's results, which sign-off
+# reads), one corner to a session, each with the
 # partition's view of its corner. The database is no prerequisite, so that
 # the views never start the flow.
 TOP_VIEWS       = $(TOP_WORK)/views
 TOP_VIEW_FILES  = $(addprefix $(TOP_VIEWS)/chubut_dm,_slow.lib _typical.lib _fast.lib .lef .v .sdc _shift.sdc)
-TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(filter %.lib,$(PART_VIEW_FILES))
-TOP_VIEW_RUN    = $(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/write_views.tcl VIEW_DIR=$(TOP_VIEWS)
+TOP_VIEW_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(filter %.lib,$(PART_VIEW_FILES))
+TOP_VIEW_RUN    = $(TOP_ECO_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/write_views.tcl VIEW_DIR=$(TOP_VIEWS)
 
 .PHONY: top-views handoff
 
@@ -39,9 +40,9 @@ top-views:
 # timing reads the same files.
 HANDOFF_ITEMS = \
   odb/dm_partition.odb              $(PART_RESULTS)/6_final.odb                 part-final \
-  odb/chubut_dm.odb                 $(TOP_RESULTS)/6_final.odb                  top-final \
+  odb/chubut_dm.odb                 $(TOP_ECO_RESULTS)/6_final.odb              top-eco \
   gds/dm_partition.gds              $(PART_RESULTS)/6_final.gds                 part-final \
-  gds/chubut_dm.gds                 $(TOP_RESULTS)/6_final.gds                  top-final \
+  gds/chubut_dm.gds                 $(TOP_ECO_RESULTS)/6_final.gds              top-eco \
   lef/dm_partition.lef              $(PART_VIEWS)/dm_partition.lef              part-abstract \
   lef/chubut_dm.lef                 $(TOP_VIEWS)/chubut_dm.lef                  top-views \
   lib/dm_partition_slow.lib         $(PART_VIEWS)/dm_partition_slow.lib         part-abstract \
@@ -53,7 +54,7 @@ HANDOFF_ITEMS = \
   netlist/dm_partition.v            $(PART_VIEWS)/dm_partition.v                part-abstract \
   netlist/chubut_dm.v               $(TOP_VIEWS)/chubut_dm.v                    top-views \
   spef/dm_partition.spef            $(PART_RESULTS)/6_final.spef                part-final \
-  spef/chubut_dm.spef               $(TOP_RESULTS)/6_final.spef                 top-final \
+  spef/chubut_dm.spef               $(TOP_ECO_RESULTS)/6_final.spef             top-eco \
   sdc/dm_partition.sdc              $(PART_VIEWS)/dm_partition.sdc              part-abstract \
   sdc/dm_partition_shift.sdc        $(PART_VIEWS)/dm_partition_shift.sdc        part-abstract \
   sdc/chubut_dm.sdc                 $(TOP_VIEWS)/chubut_dm.sdc                  top-views \
@@ -68,14 +69,14 @@ HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
 
 handoff:
 	@for file in $(addprefix $(PART_RESULTS)/6_final,.odb .gds .spef .v) \
-	             $(addprefix $(TOP_RESULTS)/6_final,.odb .gds .spef) $(PART_VIEW_FILES) \
+	             $(addprefix $(TOP_ECO_RESULTS)/6_final,.odb .gds .spef) $(PART_VIEW_FILES) \
 	             $(addprefix $(PART_VIEWS)/dm_partition,.v .sdc _shift.sdc); do \
 	  test -s $$file || { echo "FAIL: $$file is missing or empty"; exit 1; }; done
 	@ls $(HANDOFF_TIMING)/*.rpt > /dev/null 2>&1 || \
 	  { echo "FAIL: no flat timing report in $(HANDOFF_TIMING), run make flat-timing"; exit 1; }
 
 	@$(call HANDOFF_AFTER,$(PART_RESULTS)/6_final.gds,$(PART_RESULTS)/6_final.odb,part-final)
-	@$(call HANDOFF_AFTER,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_final.odb,top-final)
+	@$(call HANDOFF_AFTER,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_ECO_RESULTS)/6_final.odb,top-eco)
 	@$(call HANDOFF_AFTER,$(PART_VIEWS)/dm_partition_slow.lib,$(PART_RESULTS)/6_final.odb,part-abstract)
 	@cmp -s $(PART_VIEWS)/dm_partition.v $(PART_RESULTS)/6_final.v || \
 	  { echo "FAIL: the partition views were not written from 6_final.odb, run make part-abstract"; exit 1; }
@@ -83,7 +84,7 @@ handoff:
 	  cmp -s $(PART_VIEWS)/$$sdc $(FLOW_ROOT)/flow/partition/$$sdc || \
 	    { echo "FAIL: the partition views were written with another $$sdc, run make part-abstract"; exit 1; }; done
 	@for report in $(HANDOFF_TIMING)/*.rpt; do \
-	  for source in $(PART_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb; do \
+	  for source in $(PART_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb; do \
 	    $(call HANDOFF_AFTER,$$report,$$source,flat-timing); done; done
 
 	$(MAKE) --no-print-directory -C $(FLOW_ROOT) top-views

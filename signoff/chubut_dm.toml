@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/top/results/asap7/chubut_dm/base/1_synth.v"
-odb   = "build/flow/top/results/asap7/chubut_dm/base/6_final.odb"
-gds   = "build/flow/top/results/asap7/chubut_dm/base/6_final.gds"
+odb   = "build/flow/top/results/asap7/chubut_dm/eco/6_final.odb"
+gds   = "build/flow/top/results/asap7/chubut_dm/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -114,11 +114,14 @@ TOP_NEEDS = @test -f $(1) || { echo "FAIL: $(1) is missing"; exit 1; }
 
 # One session a corner, since with both loaded a generated clock's latency
 # mixes them.
-TOP_CLOCK_STAGE ?= 4_cts
-TOP_CLOCK_RUN    = $(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/clock_report.tcl CLOCK_STAGE=$(TOP_CLOCK_STAGE)
+# TOP_CLOCK_VARIANT=eco reads the ECO stage's results, which sign-off reads.
+TOP_CLOCK_STAGE   ?= 4_cts
+TOP_CLOCK_VARIANT ?= base
+TOP_CLOCK_RUN      = $(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/clock_report.tcl \
+                       CLOCK_STAGE=$(TOP_CLOCK_STAGE)
 
 top-clock-report:
-	$(call TOP_NEEDS,$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb)
+	$(call TOP_NEEDS,$(TOP_WORK)/results/asap7/chubut_dm/$(TOP_CLOCK_VARIANT)/$(TOP_CLOCK_STAGE).odb)
 	$(TOP_CLOCK_RUN) CORNERS=slow CLOCK_REPORT=$(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_slow.txt RUN_LOG_NAME_STEM=clock_slow run
 	$(TOP_CLOCK_RUN) CORNERS=fast CLOCK_REPORT=$(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_fast.txt RUN_LOG_NAME_STEM=clock_fast run
 	cat $(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_slow.txt $(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_fast.txt

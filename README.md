@@ -82,9 +82,10 @@ the top.
   as the partition's are.
 - Partition utilization stands exactly at its limit (55.99%).
 - The post-route ECO stage (`make top-eco`) found nothing to repair on the
-  fourth top route and copied it. It is not yet part of `make signoff`, and
-  sign-off reads the routed database directly. Its one repair so far was on
-  a copy of the third route (runs/top_eco_trial.rst).
+  fourth top route and copied it. `make signoff` now runs it after the
+  routed top, and sign-off, the own checks and the hand-off read its
+  results. Its one repair so far was on a copy of the third route
+  (runs/top_eco_trial.rst).
 - The top's Liberty view in the hand-off was not compared with flat timing.
 
 ## Test command
@@ -99,9 +100,11 @@ supply checks, `signoff run --early` on both levels, and the floorplan check
 with its bad inputs. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` builds both levels to GDS from the checkout, writes the
-partition's views, runs the sign-off command on each level and then the
-project's own checks. It takes about two hours at 8 threads and runs outside
-CI. `make handoff` then collects the views for chip integration into
+partition's views, runs the top's ECO stage, then the sign-off command on
+each level and the project's own checks. The partition runs at 8 threads
+and the top at 10 (`PART_THREADS`, `TOP_THREADS`), the counts of the
+recorded runs, since placement and routing repeat exactly only at a fixed
+count. It takes about two and a half hours and runs outside CI. `make handoff` then collects the views for chip integration into
 `build/handoff`, with a manifest of checksums (integration notes, Section 6).
 
 ## Tools
