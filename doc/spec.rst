@@ -545,9 +545,51 @@ Instance        Orientation  Nearest pin  Farthest pin
 The minimum budgets assume no wire, so they hold for the nearest pin of any
 instance. The longest wire, about 225 um to row 1 and to ``u_part_w4``, is
 shorter than the 260 um for which the 875 ps were first sized. One budget
-therefore serves every instance in both orientations. Flat timing across
-both levels is measured by the flat timing check once the clock tree is
-built, and is not measured yet.
+therefore serves every instance in both orientations.
+
+The flat timing check (checks description, Section 5) times both levels
+together over all eight instances, each with its own extracted wires, and
+gives the worst slack of the paths that cross each partition's boundary. The
+following table gives those slacks in ``func`` with the clock arrival at each
+instance's clock pin against the mean of the hub registers, from the final
+databases of partition_route_sixth and top_route_fourth. The ``in`` paths
+run from the top into the partition and the ``out`` paths the other way.
+
+===============  ===============  ==========  ==========  ==========  ==========
+Instance         Clock vs hub     In setup    In hold     Out setup   Out hold
+                 SS / FF          SS          FF          SS          FF
+===============  ===============  ==========  ==========  ==========  ==========
+``u_part_w1``    -3.7 / -20.6     138.0       43.9        531.6       17.9
+``u_part_w2``    -3.4 / -20.3     280.4       48.4        643.1       4.8
+``u_part_w3``    -6.5 / -22.3     251.5       35.6        670.5       26.6
+``u_part_w4``    -7.0 / -22.0     107.9       35.7        606.3       63.7
+``u_part_e1``    +11.7 / -12.7    64.0        42.9        526.6       28.6
+``u_part_e2``    +12.3 / -12.4    162.7       38.4        621.1       16.0
+``u_part_e3``    -4.6 / -21.0     297.3       40.6        680.6       10.1
+``u_part_e4``    +5.3 / -16.9     102.0       44.4        605.9       65.4
+===============  ===============  ==========  ==========  ==========  ==========
+
+All figures are in ps and are slacks, so each is the margin that its budget
+group leaves in that instance. The margins of the groups follow from the
+worst instance of each column.
+
+- Chain (``scan_in``, maximum 875 ps): the worst input setup path of every
+  instance at SS is its chain input, and the least margin is 64.0 ps at
+  ``u_part_e1``, whose pins lie 146 to 225 um from the spine centre and
+  whose clock arrives 11.7 ps after the hub mean.
+- Inputs (maximum 875 ps, minimum +20 ps): their setup margin is at least
+  the column's figure, since the chain input is worse in every instance;
+  it was not read by itself. The least hold margin at FF is 35.6 ps at
+  ``u_part_w3``, the instance whose clock arrives earliest (22.3 ps before
+  the hub mean).
+- Outputs (maximum 875 ps, minimum -50 ps): the least setup margin is
+  526.6 ps at ``u_part_e1`` and the least hold margin at FF is 4.8 ps at
+  ``u_part_w2`` (``dseq_rptr``).
+
+In ``shift`` the hold figures are the same except on the outputs of
+``u_part_e4`` (35.5 ps) and ``u_part_w4`` (19.9 ps), and setup has more than
+4 ns in every instance. The table of every instance, direction, corner and
+mode is excerpted in the checks description, Section 8.2.
 
 8 Floorplan
 ===========
