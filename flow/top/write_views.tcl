@@ -33,18 +33,24 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The top SDC sets its input drivers whatever the caller, so set_driving_cell
-# is skipped while it is read. A driver on clk would be folded into every arc
-# of the model. The flow's setting that frees scan_en and test_mode is dropped,
+# The top SDC sets its input drivers and output loads whatever the caller, so
+# set_driving_cell and set_load are skipped while it is read. A driver on clk
+# would be folded into every arc of the model. The SDC times the design to
+# find the mean register arrival, and a load present then stays on the
+# output nets, so the model's output tables would count it twice. The flow's setting that frees scan_en and test_mode is dropped,
 # so the SDC holds both at 0.
 set ::clock_tree_built 1
 unset -nocomplain ::env(FLOW_SCAN_PATHS_TIMED)
 
-rename ::set_driving_cell ::views_set_driving_cell
-proc ::set_driving_cell {args} {}
+foreach command {set_driving_cell set_load} {
+  rename ::$command ::views_$command
+  proc ::$command {args} {}
+}
 read_sdc $::env(TOP_DIR)/chubut_dm.sdc
-rename ::set_driving_cell ""
-rename ::views_set_driving_cell ::set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename ::$command ""
+  rename ::views_$command ::$command
+}
 
 # scan_en is left free, as in the partition's views, because the gate that
 # holds scan_out low outside shift would leave scan_out with no arc.
