@@ -459,6 +459,22 @@ module dm_partition_tb #(
   end
 
   // --------------------------------------------------------------------------
+  // Pins in reset
+  // --------------------------------------------------------------------------
+
+  // Every register takes its reset value on the edge after the pin register
+  // samples rst_n low, so the pins hold reset values from the second edge of
+  // a reset to the first edge after it, whatever the reset length.
+  logic [1:0] reset_sampled = 2'b00;
+
+  always @(posedge clk) begin
+    if (reset_sampled[1]) begin
+      check_idle_outputs("in reset");
+    end
+    reset_sampled = {reset_sampled[0], !rst_n};
+  end
+
+  // --------------------------------------------------------------------------
   // Test steps
   // --------------------------------------------------------------------------
 
