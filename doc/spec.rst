@@ -469,6 +469,11 @@ Every budget in the following table is the delay outside the block. It counts
 from the mean clock arrival at the block's port registers, which is the
 sign-off rule for port budgets. The minimum delay is 0 ps on every port, each
 input is driven by a ``BUFx4_ASAP7_75t_L`` and each output carries 10 fF.
+Every net of the block, the outputs and the nets into the partition pins
+included, keeps the kit's transition limit of 320 ps at SS. The partition
+abstract carries no limit on its pins, so the top's constraints set it on
+the whole design, and flat timing checks it at the first cell behind each
+partition pin.
 
 ============================  =====  ===========  =========  ==========  ==========
 Ports                         Edge   Clock        Mode       Input       Output

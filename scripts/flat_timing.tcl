@@ -401,6 +401,23 @@ puts ""
 puts "worst paths in $report"
 
 # ------------------------------------------------------------------------------
+# Transition and load limits
+# ------------------------------------------------------------------------------
+
+# The partition abstract gives its pins no limits, so the first cells behind
+# them are judged only here.
+set limits_report "[file rootname $report]_limits.rpt"
+report_check_types -max_slew -max_capacitance -violators > $limits_report
+set slew_violations [sta::max_slew_violation_count]
+set load_violations [sta::max_capacitance_violation_count]
+puts [format "FIGURE flat_max_slew_violations_%s_%s %d" $mode $corner $slew_violations]
+puts [format "FIGURE flat_max_capacitance_violations_%s_%s %d" $mode $corner $load_violations]
+if {$slew_violations > 0 || $load_violations > 0} {
+  fail [format "%d transition and %d load limits missed, %s, see %s" \
+    $slew_violations $load_violations $run $limits_report]
+}
+
+# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 

@@ -45,6 +45,11 @@ if {![info exists ::env(FLOW_SCAN_PATHS_TIMED)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partition abstract gives its pins no transition limit, so the kit's
+# 320 ps is set on the whole design. The top's repair then holds it at the
+# first cell behind every partition pin, where flat timing read up to 959 ps.
+set_max_transition 320 [current_design]
+
 # ------------------------------------------------------------------------------
 # North and south streams on clk
 # ------------------------------------------------------------------------------
