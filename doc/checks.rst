@@ -11,7 +11,7 @@ Chubut-DM Own Sign-off Checks
 ========
 
 Chubut-DM is signed off by the sign-off command at each level and by six
-scripts of the project, which measure what the command does not: the control
+scripts of the project, with a seventh for the top's timing model, which measure what the command does not: the control
 outputs around every reset in a four-state simulation, the SLVT share, the
 slew on the clock tree at both corners, timing across both levels with every
 partition copy, the scan chains, and the agreement of the partition port
@@ -33,6 +33,7 @@ Reset            ``reset_xcheck.sh`` with      ``reset-xcheck``,           Icaru
 SLVT share       ``slvt_share.tcl``            ``slvt-share``              OpenROAD
 Clock slew       ``clock_slew.tcl``            ``clock-slew``              OpenROAD
 Flat timing      ``flat_timing.tcl``           ``flat-timing``             OpenSTA
+Timing model     ``lib_compare.tcl``           ``lib-compare``             OpenSTA
 Scan shift       ``scan_shift.py``             ``scan-shift``              Python, Icarus
 Port budgets     ``budget_check.py``           ``budget-check``            Python
 ===============  ============================  ==========================  ===============
@@ -184,6 +185,31 @@ are ``FIGURE flat_CHECK_wns_MODE_CORNER_ps`` and
 ``FIGURE flat_CHECK_tns_MODE_CORNER_ps`` for the design and
 ``FIGURE flat_CHECK_DIRECTION_MODE_CORNER_INSTANCE_ps`` for each row.
 
+Each run also counts the pins over their transition or load limit, from the
+kit's Liberty and the top SDC, and fails on any. Only the flat run sees the
+first cell behind each partition pin, since the partition abstract gives
+its pins no limit. The pins are listed in
+``build/checks/flat_timing/MODE-CORNER_limits.rpt``, and the figures are
+``FIGURE flat_max_slew_violations_MODE_CORNER`` and
+``FIGURE flat_max_capacitance_violations_MODE_CORNER``.
+
+5.2 Top timing model
+--------------------
+
+``make lib-compare`` (``scripts/lib_compare.tcl``) compares the top's
+Liberty view with flat timing at SS and FF. The flat session loads the
+design as in Section 5, and a second session loads the view in a wrapper
+with a port of the same name for every pin. Both read the top SDC in
+``func`` without drivers, with ``scan_en`` free, and with every port delay at
+0 ps on ``clk``, because the model's arcs count from the clock pin and the
+SDC's delays from the mean register arrival. The AXI clock is removed on the
+model side, since the model has no clock gate to carry it. The worst setup
+and hold slack of every port are compared, and the check fails on a
+difference of more than 5 ps, on a port with an arc on one side only, and
+on a missing file or an unread line. The view comes from ``make handoff``,
+so the check is not in ``make checks``. ``make lib-compare-bad`` shifts the
+``clk`` to ``pl_out_valid`` arc by 100 ps in a copy of the view and must fail.
+
 5.1 Port budgets
 ----------------
 
@@ -256,6 +282,11 @@ Clock slew     ``clock_slew_tight.sdc``            A 5 ps clock-path transition 
                                                    limit
 Flat timing    ``flat_timing_uncertainty.sdc``     100 ns of setup uncertainty      Setup WNS and 25 boundary     ``flat-timing-bad``
                                                                                     setup slacks below -90 ns
+Flat limits    ``flat_timing_slew.sdc``            A 20 ps transition limit on the  Over 1,000 transitions        ``flat-timing-limits-bad``
+                                                   design                           missed
+Timing model   ``lib_compare_shifted_arc.tcl``     ``clk`` to ``pl_out_valid``      ``pl_out_valid`` setup moved  ``lib-compare-bad``
+                                                   100 ps later in a copy of the    by more than 100 ps
+                                                   SS view
 Scan shift     ``scan_broken_chain.v``             16 chains through eight small    Chain 5 broken at             ``scan-shift-bad``
                                                    partitions, the first flop of    ``scan_in[5]``
                                                    chain 5 tied off

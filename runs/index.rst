@@ -15,6 +15,7 @@ last. Slacks are at SS for setup and at FF for hold, from the flow's own
 reports, with ideal clocks and estimated wires until the clock tree is built.
 The routed rows give the sign-off command's slacks with extracted parasitics
 where it ran (both partition routes), and the flow's own figures otherwise.
+Runs of both levels give the top's figures.
 The SRAM has a typical timing view only, so every figure that crosses a
 bank is an estimate. Overflow is global-route overflow and DRC is the router's count,
 both blank until those stages have run. Area is the standard-cell area with
@@ -39,6 +40,7 @@ partition_route_fifth       GDS          +113.3      0         +3.4        0    
 partition_route_sixth       GDS          +116.4      0         +6.2        0         0      2,227       6adfa43
 top_route_fourth            GDS          +104.8      0         +3.9        0         0      2,025       6adfa43
 top_eco_trial               ECO          +18.2       0         +7.0                  0                  818a12b
+clean_run_first             both levels  +104.8      0         +3.9        0         0      2,025       9ee4568
 ==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records
