@@ -556,22 +556,22 @@ The flat timing check (checks description, Section 5) times both levels
 together over all eight instances, each with its own extracted wires, and
 gives the worst slack of the paths that cross each partition's boundary. The
 following table gives those slacks in ``func`` with the clock arrival at each
-instance's clock pin against the mean of the hub registers, from the final
-databases of partition_route_sixth and top_route_fourth. The ``in`` paths
-run from the top into the partition and the ``out`` paths the other way.
+instance's clock pin against the mean of the hub registers, from the
+databases of the release run (clean_run_second). The ``in`` paths run from
+the top into the partition and the ``out`` paths the other way.
 
 ===============  ===============  ==========  ==========  ==========  ==========
 Instance         Clock vs hub     In setup    In hold     Out setup   Out hold
                  SS / FF          SS          FF          SS          FF
 ===============  ===============  ==========  ==========  ==========  ==========
-``u_part_w1``    -3.7 / -20.6     138.0       43.9        531.6       17.9
-``u_part_w2``    -3.4 / -20.3     280.4       48.4        643.1       4.8
-``u_part_w3``    -6.5 / -22.3     251.5       35.6        670.5       26.6
-``u_part_w4``    -7.0 / -22.0     107.9       35.7        606.3       63.7
-``u_part_e1``    +11.7 / -12.7    64.0        42.9        526.6       28.6
-``u_part_e2``    +12.3 / -12.4    162.7       38.4        621.1       16.0
-``u_part_e3``    -4.6 / -21.0     297.3       40.6        680.6       10.1
-``u_part_e4``    +5.3 / -16.9     102.0       44.4        605.9       65.4
+``u_part_w1``    +3.1 / -17.4     172.6       35.5        610.0       27.6
+``u_part_w2``    +6.3 / -15.4     306.5       29.9        769.8       22.3
+``u_part_w3``    +5.8 / -15.9     282.7       26.7        730.7       15.0
+``u_part_w4``    -10.6 / -24.1    177.4       51.6        673.1       18.8
+``u_part_e1``    +2.1 / -18.5     133.7       36.0        636.1       22.8
+``u_part_e2``    +3.9 / -17.2     317.9       25.4        715.3       18.3
+``u_part_e3``    +7.0 / -15.1     306.6       30.7        740.9       10.9
+``u_part_e4``    +2.1 / -18.7     246.3       47.6        665.5       33.2
 ===============  ===============  ==========  ==========  ==========  ==========
 
 All figures are in ps and are slacks, so each is the margin that its budget
@@ -579,22 +579,22 @@ group leaves in that instance. The margins of the groups follow from the
 worst instance of each column.
 
 - Chain (``scan_in``, maximum 875 ps): the worst input setup path of every
-  instance at SS is its chain input, and the least margin is 64.0 ps at
-  ``u_part_e1``, whose pins lie 146 to 225 um from the spine centre and
-  whose clock arrives 11.7 ps after the hub mean.
+  instance at SS is its chain input, and the least margin is 133.7 ps at
+  ``u_part_e1``, whose pins lie 146 to 225 um from the spine centre.
 - Inputs (maximum 875 ps, minimum +20 ps): their setup margin is at least
   the column's figure, since the chain input is worse in every instance;
-  it was not read by itself. The least hold margin at FF is 35.6 ps at
-  ``u_part_w3``, the instance whose clock arrives earliest (22.3 ps before
-  the hub mean).
+  it was not read by itself. The least hold margin at FF is 25.4 ps at
+  ``u_part_e2`` (``dseq_valid``).
 - Outputs (maximum 875 ps, minimum -50 ps): the least setup margin is
-  526.6 ps at ``u_part_e1`` and the least hold margin at FF is 4.8 ps at
-  ``u_part_w2`` (``dseq_rptr``).
+  610.0 ps at ``u_part_w1`` and the least hold margin at FF is 10.9 ps at
+  ``u_part_e3`` (``dseq_rptr``).
 
 In ``shift`` the hold figures are the same except on the outputs of
-``u_part_e4`` (35.5 ps) and ``u_part_w4`` (19.9 ps), and setup has more than
-4 ns in every instance. The table of every instance, direction, corner and
-mode is excerpted in the checks description, Section 8.2.
+``u_part_e4`` (28.3 ps) and ``u_part_w2`` (22.2 ps), and setup has more than
+4 ns in every instance. The earliest partition clock, at ``u_part_w4``,
+arrives 24.1 ps before the hub mean at FF, within the 30 ps balance of
+Section 6.1. The table of every instance, direction, corner and mode is in
+the hand-off (``timing/boundary.txt``) and in the release run's record.
 
 8 Floorplan
 ===========

@@ -407,9 +407,20 @@ puts "worst paths in $report"
 # The partition abstract gives its pins no limits, so the first cells behind
 # them are judged only here.
 set limits_report "[file rootname $report]_limits.rpt"
-report_check_types -max_slew -max_capacitance -violators > $limits_report
 set slew_violations [sta::max_slew_violation_count]
 set load_violations [sta::max_capacitance_violation_count]
+report_check_types -max_slew -max_capacitance -violators > $limits_report.pins
+set pins ""
+if {[file exists $limits_report.pins]} {
+  set channel [open $limits_report.pins]
+  set pins [read $channel]
+  close $channel
+  file delete $limits_report.pins
+}
+set channel [open $limits_report w]
+puts $channel "transition and load limits, $run: $slew_violations and $load_violations pins over"
+puts -nonewline $channel $pins
+close $channel
 puts [format "FIGURE flat_max_slew_violations_%s_%s %d" $mode $corner $slew_violations]
 puts [format "FIGURE flat_max_capacitance_violations_%s_%s %d" $mode $corner $load_violations]
 if {$slew_violations > 0 || $load_violations > 0} {
