@@ -340,21 +340,22 @@ output. All 21,125 scan flops of the design lie on no chain.
 8.2 Final databases
 -------------------
 
-``make -k checks check-floorplan-part`` ran on the final databases of
-partition_route_sixth and top_route_fourth, with their SPEF, and the flat
-runs in ``shift`` ran again once the script gave the AXI clock its source
-latency. The results are given in the following table.
+``make -k checks check-floorplan-part transit top-clock-report`` ran on the
+final databases of the release run (clean_run_second) at 128f628, with
+their SPEF. The results are given in the following table.
 
 ====================  ==========================================================  ======
 Check                 Figure                                                      Result
 ====================  ==========================================================  ======
 Reset, netlists       0 failing samples after each reset alone and both together  PASS
-SLVT share            5.82% overall, partition 5.59%, top 7.74%                   PASS
-Clock slew            partition 46.1 ps at SS and FF, top 51.6 ps at SS and       PASS
-                      49.6 ps at FF, in both modes, against 60 ps
-Flat timing, func     setup +64.0 ps at SS, hold +29.5 ps at SS, +3.9 ps at FF    PASS
-Flat timing, shift    hold +29.5 ps at SS, +3.9 ps at FF                          PASS
+SLVT share            5.77% overall, partition 5.59%, top 7.17%                   PASS
+Clock slew            partition 46.1 ps at SS and FF, top 53.4 ps at SS and       PASS
+                      50.5 ps at FF, in both modes, against 60 ps
+Flat timing, func     setup +25.0 ps at SS, hold +29.7 ps at SS, +6.2 ps at FF    PASS
+Flat timing, shift    hold +29.7 ps at SS, +6.2 ps at FF                          PASS
+Flat limits           0 pins over their transition or load limit, every run       PASS
 Scan shift            16 of 16 chains, longest 1,321 flops                        PASS
+Port budgets          0 differences                                               PASS
 Utilization           56.0% of the partition's rows, against 54% + 2 points       PASS
 ====================  ==========================================================  ======
 
@@ -364,11 +365,17 @@ table. Every instance has one abstract and no variant.
 =============  =========  ======  =====  =========  ========
 Instance       Direction  Corner  Mode   Setup      Hold
 =============  =========  ======  =====  =========  ========
-top            internal   fast    both   ..         +3.9 ps
-``u_part_w2``  out        fast    both   ..         +4.8 ps
 every copy     internal   fast    both   ..         +6.2 ps
-``u_part_e1``  in         slow    func   +64.0 ps   +77.3 ps
+``u_part_e3``  out        fast    both   ..         +10.9 ps
+``u_part_e2``  in         fast    both   ..         +25.4 ps
+top            internal   slow    func   +25.0 ps   +29.7 ps
+``u_part_e1``  in         slow    func   +133.7 ps  +63.4 ps
 =============  =========  ======  =====  =========  ========
+
+The first flat run of the final databases of partition_route_sixth and
+top_route_fourth passed timing (setup +64.0 ps, hold +3.9 ps at FF) but
+read no limits. Read with the limits, it gave 869 transitions over 320 ps
+(clean_run_first, Section 3), which the release run cleared.
 
 The port delays in the flat run refer to the mean clock arrival over every
 register of the flat design, the partition copies included, whereas the

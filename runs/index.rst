@@ -41,6 +41,7 @@ partition_route_sixth       GDS          +116.4      0         +6.2        0    
 top_route_fourth            GDS          +104.8      0         +3.9        0         0      2,025       6adfa43
 top_eco_trial               ECO          +18.2       0         +7.0                  0                  818a12b
 clean_run_first             both levels  +104.8      0         +3.9        0         0      2,025       9ee4568
+clean_run_second            both levels  +32.6       0         +7.3        0         0      2,099       a832981
 ==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records

@@ -11,14 +11,18 @@ and two dematcher engines with their own table copies in 16 SRAM macros
 
 ![Routed top level](runs/img/top_6_final.png)
 
-**Status: signed off.** Both levels give SIGNOFF PASS: the partition on its
-sixth route (partition_route_sixth, 28 checks) and the top on its fourth
-route (top_route_fourth, 29 checks), with the figures recorded in
-`runs/signoff.csv`. Every own check passes on the same final databases, and
-`signoff/pending` is empty. The figures below were made by the flow as of
-6adfa43 and the own checks as of 2e55728. They do not yet come from one
-`make signoff` run from a clean checkout, which is the release run still to
-be made (see Open points).
+**Status: signed off, release 1.0 (commit 128f628).** Both levels give
+SIGNOFF PASS on the databases of the release run (clean_run_second): the
+partition with 28 checks and the top with 29, with the figures recorded in
+`runs/signoff.csv`. Every own check passes on the same databases, and
+`signoff/pending` is empty. The databases were built by `make signoff` in a
+clean checkout of a832981. That run's top sign-off failed only its record
+check, because the new transition limit moved the top's figures; the record
+was renewed, and in the same checkout the sign-off command ran again at
+b694df9 and the own checks at 128f628. Neither commit changes a flow file or
+a sign-off input other than the record. No single
+`make signoff` has run from a clean checkout of 128f628 itself (see Open
+points).
 
 The RTL is frozen at f83a9e8. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
@@ -31,27 +35,28 @@ typical timing view only and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition_route_sixth |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top_route_fourth |
-| Setup at SS, partition | WNS >= 0 at 1.25 ns | +116.4 ps | partition_route_sixth |
-| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +6.2 ps in both modes | partition_route_sixth |
-| Setup at SS, top | WNS >= 0 | +104.8 ps | top_route_fourth |
-| Hold, top, SS / FF | >= 0 | +29.5 / +3.9 ps in func, +27.0 / +3.9 ps in shift | top_route_fourth |
-| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +64.0 ps, hold +29.5 ps SS and +3.9 ps FF; shift hold +29.5 ps SS and +3.9 ps FF | `make flat-timing`, top_route_fourth |
-| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 12.3 ps at SS, 22.3 ps at FF | `make top-clock-report`, top_route_fourth |
-| Clock pin slew (sign-off) | 60 ps | partition 17.5 ps, top 38.0 ps | both runs |
-| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 46.1 / 46.1 ps, top 51.6 / 49.6 ps | `make clock-slew`, both runs |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean_run_second (databases as partition_route_sixth) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | clean_run_second |
+| Setup at SS, partition | WNS >= 0 at 1.25 ns | +116.4 ps | clean_run_second |
+| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +6.2 ps in both modes | clean_run_second |
+| Setup at SS, top | WNS >= 0 | +32.6 ps | clean_run_second |
+| Hold, top, SS / FF | >= 0 | +29.7 / +7.3 ps in both modes | clean_run_second |
+| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +25.0 ps, hold +29.7 ps SS and +6.2 ps FF; shift hold +29.7 ps SS and +6.2 ps FF | `make flat-timing`, clean_run_second |
+| Transition limit (sign-off, and own check behind the partition pins) | 320 ps at every pin, SS | worst 281.7 ps at SS; 0 pins over in flat timing | clean_run_second |
+| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 10.6 ps at SS, 24.1 ps at FF | `make top-clock-report`, clean_run_second |
+| Clock pin slew (sign-off) | 60 ps | partition 17.5 ps, top 31.0 ps | clean_run_second |
+| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 46.1 / 46.1 ps, top 53.4 / 50.5 ps | `make clock-slew`, clean_run_second |
 | Throughput, matcher and dematcher | >= 12.8 G amplitudes/s | 12.800 and 12.800 | bench test=workload |
 | Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim |
 | Mutants | 26 of 30, 14 of 20 in control | pass on both levels | sign-off mutants |
 | Coverage | 90% of lines and branches | partition 100% and 98.7% | sign-off coverage |
 | Transit, port register to partition register and back | at most 5 cycles | 3 to 4 | `make transit` |
-| Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 56.0% on the final database (2,323 of 4,149 um2) | partition_route_sixth |
-| SLVT share (own check) | at most 32% of cells | 5.82% overall, partition 5.59%, top 7.74% | `make slvt-share`, both final databases |
-| Static IR drop | 1% partition, 2% top (3% shared) | 0.65% partition, 1.75% top | sign-off ir |
-| Power from the workload | recorded | 12.88 mW a partition, 108.0 mW for the block | sign-off power |
+| Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 56.0% on the final database (2,323 of 4,149 um2) | clean_run_second |
+| SLVT share (own check) | at most 32% of cells | 5.77% overall, partition 5.59%, top 7.17% | `make slvt-share`, clean_run_second |
+| Static IR drop | 1% partition, 2% top (3% shared) | 0.65% partition, 1.75% top | sign-off ir, clean_run_second |
+| Power from the workload | recorded | 12.88 mW a partition, 108.0 mW for the block | sign-off power, clean_run_second |
 | DRC and LVS | clean | both levels pass (the top's deck on a sample of windows) | sign-off drc, lvs |
-| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, longest 1,321 flops, 21,125 scan flops | `make scan-shift`, top_route_fourth |
+| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, longest 1,321 flops, 21,125 scan flops | `make scan-shift`, clean_run_second |
 | Four-state reset check (own check) | no control output unknown | 0 failures on both final netlists | `make reset-xcheck-netlist` |
 | Partition port budgets (own check) | SDC, sign-off configuration and specification agree | 0 differences | `make budget-check` |
 | Channels between partitions (own check) | at most 10 um | 9.18 um | `make check-floorplan` |
@@ -69,24 +74,38 @@ the top.
 | Level | Die | Core | Cells |
 |---|---|---|---|
 | Partition | 193.86 x 92.34 um (17,901 um2) | 191.70 x 90.18 um (17,288 um2) | 15,195 from synthesis, 14,071 logic cells and 16,213 placed cells on the final database |
-| Top | 449.82 x 444.42 um (199,909 um2) | 197,982 um2 | 10,438 from synthesis, 9,730 logic cells and 15,172 placed cells at the top |
+| Top | 449.82 x 444.42 um (199,909 um2) | 197,982 um2 | 10,438 from synthesis, 9,730 logic cells and 16,160 placed cells at the top |
 
 ## Open points
 
-- The release run, one `make signoff` from a clean checkout at one commit,
-  has not been made. The figures above come from runs of the same flow in
-  stages, each restarted where its inputs changed.
-- FF hold keeps +3.9 ps at the top, which the flat run reads too. The
-  partition keeps +6.2 ps. The top still carries 3,065 hold buffers, 1,336
-  of them on scan inputs, since its chains are not regrouped by clock leaf
-  as the partition's are.
+- No `make signoff` has run from a clean checkout of the release commit
+  itself. The release databases come from such a run of a832981
+  (clean_run_second), whose flow files are those of the release, and the
+  sign-off command and own checks ran on them at the release commit.
+- The transition limit cost the top 72 ps of setup: +32.6 ps at SS in
+  sign-off and +25.0 ps in flat timing, both on `axi_clk_en` into the AXI
+  clock gate. The causes were not separated (clean_run_second, Section 3).
+- The top's Liberty view differs from flat timing beyond the 5 ps of
+  `make lib-compare` (integration notes, Section 6): its input checks carry
+  no OCV, output hold uses the late clock-to-output table, and the reset
+  and scan ports differ. The check fails on the released view, as a listed
+  miss.
 - Partition utilization stands exactly at its limit (55.99%).
-- The post-route ECO stage (`make top-eco`) found nothing to repair on the
-  fourth top route and copied it. `make signoff` now runs it after the
-  routed top, and sign-off, the own checks and the hand-off read its
-  results. Its one repair so far was on a copy of the third route
+- The top's scan chains are not regrouped by clock leaf, as the
+  partition's are, so the top carries many hold buffers on scan inputs
+  (1,336 of 3,065 on top_route_fourth; not counted on the release run).
+- The post-route ECO stage found nothing to repair on the release top and
+  copied it; its one repair so far was on a copy of the third route
   (runs/top_eco_trial.rst).
-- The top's Liberty view in the hand-off was not compared with flat timing.
+- A fresh checkout in another folder reruns the partition from synthesis,
+  since the partition's stage stamps hold the files' paths as well as their
+  contents.
+
+## Release record
+
+| Version | Commit | Sign-off | Open |
+|---|---|---|---|
+| 1.0 | 128f628 | SIGNOFF PASS on both levels, every own check passes (clean_run_second) | the points above |
 
 ## Test command
 
