@@ -27,6 +27,14 @@ again on both levels and the own checks ran in full. The commits after
 a832981 change documents, run records, the sign-off record and the first
 line of the flat timing check's limits report, and no flow file.
 
+An attempt to run ``make signoff`` at b694df9 in a second clone, sharing
+this build folder, was stopped within two minutes, because the partition's
+stage stamps hold the files' paths and it started the partition again from
+synthesis. It had rewritten the partition's synthesis and floorplan results
+with the same checksums as those of clean_run_first, and their dates and
+the placement stamp were set back, so that the build folder is as the run
+left it. The sign-off command and the own checks above ran after that.
+
 No single ``make signoff`` has run from a clean checkout of 128f628 itself.
 The first clean run (clean_run_first) rebuilt its databases with the same
 checksums as the runs in stages, so the flow repeats at a fixed thread
