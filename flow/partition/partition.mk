@@ -25,22 +25,33 @@ PART_FLOORPLAN  = $(FLOW_ROOT)/flow/partition/macro_place.tcl \
 # Stage stamps
 # ------------------------------------------------------------------------------
 
-# A stage is redone when the content of its scripts or settings changes. Each
-# stamp holds their checksums and is rewritten only when one differs, so that
-# a new date alone starts nothing.
+# A stage is redone when the content of its RTL, scripts or settings changes,
+# never for a new date or a new checkout folder alone. Each stamp holds the
+# checksums of that content, without file names or comment lines of scripts
+# and settings, and is rewritten only when one differs. The stages from
+# placement on also follow the stage before them.
 PART_STAMPS       = $(PART_WORK)/stamps
+PART_STAGE_synth  = $(PART_RTL) $(PART_SDC) $(PART_SETTINGS)
+PART_STAGE_floorplan = $(PART_FLOORPLAN)
 PART_STAGE_place  = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/common/scan_stitch.tcl \
                     $(FLOW_ROOT)/flow/common/connect_supplies.tcl
 PART_STAGE_cts    = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/partition/pre_cts.tcl \
                     $(FLOW_ROOT)/flow/partition/post_cts.tcl $(FLOW_ROOT)/flow/partition/scan_reorder.tcl
 PART_STAGE_route  = $(PART_SETTINGS)
 PART_STAGE_final  = $(PART_SETTINGS)
+PART_STAGE_views  = $(FLOW_ROOT)/flow/partition/write_views.tcl $(PART_SDC)
 
 .PHONY: part-stamp-always
 
-$(PART_STAMPS)/%.md5: part-stamp-always
+$(PART_STAMPS)/%.sha1: part-stamp-always
 	@mkdir -p $(@D)
-	@md5sum $(PART_STAGE_$*) > $@.new
+	@for file in $(PART_STAGE_$*); do \
+	  test -r $$file || { echo "FAIL: $$file is missing" >&2; exit 1; }; \
+	  case $$file in \
+	    *.tcl|*.mk|*.sdc) grep -v '^[[:space:]]*#' $$file | sha1sum ;; \
+	    *) sha1sum < $$file ;; \
+	  esac; \
+	done > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: part-synth part-floorplan part-place part-report part-cts part-route part-final part-abstract
@@ -54,27 +65,27 @@ part-route: $(PART_RESULTS)/5_route.odb
 part-final: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
 
 # Sign-off reads the netlist under the stage's name, 1_synth.v.
-$(PART_RESULTS)/1_synth.odb: $(PART_RTL) $(PART_SDC) $(PART_SETTINGS)
+$(PART_RESULTS)/1_synth.odb: $(PART_STAMPS)/synth.sha1
 	$(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_synth.v
 
-$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_FLOORPLAN)
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_STAMPS)/floorplan.sha1
 	$(PART_ORFS) do-floorplan
 
-$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(PART_STAMPS)/place.md5
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(PART_STAMPS)/place.sha1
 	$(PART_ORFS) do-place
 
 $(PART_WORK)/place_report.txt: $(PART_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/common/place_report.tcl
 	$(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/place_report.tcl \
 	  PLACE_REPORT=$@ run
 
-$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_STAMPS)/cts.md5
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_STAMPS)/cts.sha1
 	$(PART_ORFS) do-cts
 
-$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/route.md5
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/route.sha1
 	$(PART_ORFS) do-route
 
-$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(PART_STAMPS)/final.md5
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(PART_STAMPS)/final.sha1
 	$(PART_ORFS) do-finish
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
@@ -163,7 +174,7 @@ PART_VIEW_RUN     = $(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/partition/write_vi
 
 part-abstract: $(PART_VIEW_FILES)
 
-$(PART_VIEW_FILES) &: $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb $(FLOW_ROOT)/flow/partition/write_views.tcl $(PART_SDC)
+$(PART_VIEW_FILES) &: $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb $(PART_STAMPS)/views.sha1
 	rm -f $(PART_VIEWS)/dm_partition*
 	$(PART_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
 	$(PART_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
