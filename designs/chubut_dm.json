@@ -61,7 +61,8 @@
       "+test=joint_reset +seed=6",
       "+test=registers +seed=7",
       "+test=enable +seed=8",
-      "+test=invalid +seed=9"
+      "+test=invalid +seed=9",
+      "+test=test_mode +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -54,7 +54,8 @@
       "+test=joint_reset +seed=6",
       "+test=registers +seed=7",
       "+test=enable +seed=8",
-      "+test=invalid +seed=9"
+      "+test=invalid +seed=9",
+      "+test=test_mode +seed=10"
     ],
     "instance": "dut.u_part_w1"
   },

@@ -21,9 +21,11 @@ overrides no parameter.
 bench drives ``axi_clk_en`` as the chip's clock controller does: high in
 every other ``clk`` cycle, toggling from time 0 and through every reset. The
 AXI master acts on the same phase, so it changes its outputs only after an
-``axi_clk`` edge. Inputs change 0.2 of a period after the rising edge of
-``clk`` and outputs are read 0.1 of a period before it. Resets are asserted
-and released between edges, at a random fraction of the period.
+``axi_clk`` edge. With ``test_mode`` at 1 the AXI clock gate is open, and the
+master and the AXI checks then act on every ``clk`` edge. Inputs change 0.2
+of a period after the rising edge of ``clk`` and outputs are read 0.1 of a
+period before it. Resets are asserted and released between edges, at a
+random fraction of the period.
 
 Each direction has its own scoreboard, which groups the accepted input words
 into frames as the block does (interface specification, Section 3.4). A
@@ -37,8 +39,8 @@ words had been accepted. The bench counts the sequences in error that the
 model finds and compares the count with ERROR_COUNT whenever the block is
 idle.
 
-Every run loads all 1,024 rows of the tables through AXI, zeros beyond the
-last state included, before it sets ENABLE. Each run ends with ``BENCH PASS``
+Every run that sets ENABLE first loads all 1,024 rows of the tables through
+AXI, zeros beyond the last state included. Each run ends with ``BENCH PASS``
 or ``BENCH FAIL``, and every mismatch raises ``$error``. A watchdog fails a run
 after 400,000 cycles. ``tb/run.sh`` builds the bench with Verilator, runs
 every run in its own process and prints one line per run and a summary.
@@ -77,6 +79,12 @@ AXI responses                                   OKAY or SLVERR only, none withou
 Unknown values                                  No handshake output is unknown, and no data output while
                                                 valid
 ==============================================  ============================================================
+
+With ``test_mode`` at 1 the reset synchronizers pass their ports, so the
+gates are checked closed up to the third ``clk`` edge and the second
+``axi_clk`` edge after the release. Every answer except that to a table
+write must then come on the next ``clk`` edge, since an answer on the second
+edge would mean that ``axi_clk`` is still divided.
 
 3 Runs
 ======
@@ -141,6 +149,16 @@ Run                                        Checks                               
                                            write, then random errors in 25% of the sequences. Three root rows
                                            whose counts reach 2^32 and more, which both engines must saturate
                                            as the model does.
+``+test=test_mode +seed=10``               ``test_mode`` at 1 and ``scan_en`` at 0, with no table loaded and   none
+                                           ENABLE at 0. Both resets at their minimum lengths from power-up,
+                                           reset values, STATUS 0 and registers written and read back. An AXI
+                                           reset with a read and a write waiting, which must be taken on the
+                                           third or fourth ``axi_clk`` edge after the release. Four core
+                                           resets of the minimum length with STATUS read back to back, where
+                                           CORE_RESET must read 1 up to the third ``clk`` edge after the
+                                           release and 0 from the fourth. A 40-cycle core reset with STATUS
+                                           showing CORE_RESET and a table write answered SLVERR, then OKAY
+                                           after the release. Both resets together.
 =========================================  ==================================================================  ==============
 
 R5, R8, R10 and R11 are not testbench findings. They are covered by the power
@@ -181,10 +199,12 @@ specification should settle the following points.
 5 Results
 =========
 
-The last run of ``tb/run.sh`` on the RTL at commit ``d848674`` gave the
-results of the following table (Verilator 5.046, ``+period_ns=1.25``). All
-ten runs together took 7.6 s of wall time, and the build takes about a
-minute. No run fails, so the bench has no pending row.
+The last run of ``tb/run.sh``, on the RTL frozen at ``f83a9e8`` with the
+bench that adds ``+test=test_mode``, gave the results of the following table
+(Verilator 5.046, ``+period_ns=1.25``). All eleven runs together took 5.7 s
+of wall time, and the build takes about a minute. No run fails, so the bench
+has no pending row. The observations of the first ten runs were read on the
+run at ``d848674`` and not read again. Those runs pass unchanged.
 
 =========================================  ======  ========  ==========================================================
 Run                                        Result  Time (s)  Figures and observations
@@ -192,39 +212,48 @@ Run                                        Result  Time (s)  Figures and observa
 ``+test=workload``                         pass    0.5       ``match_gamps`` 12.800, ``dematch_gamps`` 12.800, window
                                                              from 36,680 ns to 37,080 ns (``window_from_ns``,
                                                              ``window_to_ns``)
-``+test=stalls +seed=1``                   pass    0.8       400 amplitude and 300 payload words checked
-``+test=stalls +seed=2 +composition=2``    pass    0.8       400 amplitude and 300 payload words checked
-``+test=core_reset +seed=3``               pass    0.9       1,442 amplitude and 1,147 payload words checked through six
+``+test=stalls +seed=1``                   pass    0.6       400 amplitude and 300 payload words checked
+``+test=stalls +seed=2 +composition=2``    pass    0.6       400 amplitude and 300 payload words checked
+``+test=core_reset +seed=3``               pass    0.6       1,442 amplitude and 1,147 payload words checked through six
                                                              resets. The first input word after each reset is taken
                                                              at the 9th edge after the release. A reset 0 to 4 cycles
                                                              after a table write is accepted gives SLVERR, 5 to 11
                                                              cycles after gives OKAY.
-``+test=axi_reset +seed=4``                pass    0.8       The read and write presented inside the reset are taken at
+``+test=axi_reset +seed=4``                pass    0.6       The read and write presented inside the reset are taken at
                                                              the 6th ``axi_clk`` edge after the release. A reset 0 to 5
                                                              cycles after a table write is accepted abandons the
                                                              response, 6 and 7 cycles after come after the answer.
-``+test=joint_reset +seed=5``              pass    0.8       902 amplitude and 687 payload words checked
-``+test=joint_reset +seed=6``              pass    0.7       706 amplitude and 528 payload words checked
-``+test=registers +seed=7``                pass    0.7       2 of 4 STATUS reads fall between a table write and its
+``+test=joint_reset +seed=5``              pass    0.5       902 amplitude and 687 payload words checked
+``+test=joint_reset +seed=6``              pass    0.5       706 amplitude and 528 payload words checked
+``+test=registers +seed=7``                pass    0.6       2 of 4 STATUS reads fall between a table write and its
                                                              answer, both with TABLE_BUSY
-``+test=enable +seed=8``                   pass    0.8
-``+test=invalid +seed=9``                  pass    0.8       21 sequences in error in the planned frames, counted
+``+test=enable +seed=8``                   pass    0.6
+``+test=invalid +seed=9``                  pass    0.5       21 sequences in error in the planned frames, counted
                                                              exactly
+``+test=test_mode +seed=10``               pass    0.0       The read and write waiting through the AXI reset are taken
+                                                             at the 4th edge after the release. One STATUS read falls
+                                                             on the 3rd and one on the 4th ``clk`` edge after a core
+                                                             release. 414 ns simulated
 =========================================  ======  ========  ==========================================================
 
-The bench, mutant and coverage checks of the sign-off command (``signoff run
-signoff/chubut_dm.toml --only bench,mutants`` and ``--only coverage``) pass on
-the same bench and RTL. The runs catch 28 of the 30 mutants drawn over all modules and 18 of the
-20 drawn in control logic. The coverage check passes with 100.0% of the lines
-and 99.2% of the branches of the RTL reached, the missed branches being the
-``test_mode`` arms of the two reset synchronizers. The four surviving mutants
-are listed in the following table with the reason that no run reaches them.
+The bench, mutant, coverage and gate-level checks of the sign-off command
+(``signoff run signoff/chubut_dm.toml --only bench``, ``--only mutants``,
+``--only coverage`` and ``--only gatesim``) pass on the RTL at commit
+``5b62679`` with all eleven runs. The gate-level check passes
+``+test=test_mode`` on the synthesized and the final netlist from three random
+starts and from all ones. The runs catch 29 of the 30 mutants drawn over all
+modules and 18 of the 20 drawn in control logic, and two more in control
+logic are proved equivalent. The ``+test=test_mode`` run catches the inverted
+``test_mode`` path of the AXI reset synchronizer, which survived without it.
+The coverage check passes with 100.0% of the lines and 99.7% of the branches
+of the RTL reached by this bench alone. The one branch that it misses is the
+saturation of ERROR_COUNT in ``dm_run_control``, which the run-control bench
+reaches. The three surviving mutants are listed in the following table with
+the reason that no run reaches them.
 
 ================================================  ==========================================================
 Survivor                                          Reason
 ================================================  ==========================================================
-Reset synchronizer input inverted on its          The bench never sets ``test_mode`` (Section 6)
-``test_mode`` path
 One extra sequence counted in flight in a         It only lowers the capacity of the engine under a stalled
 dematcher                                         ``pl_out``, which the specification does not give
                                                   (Section 4, item 4)
@@ -243,7 +272,14 @@ sampled low up to the first edge after the release, as the interface
 specification, Section 6.2, gives for a reset of any length. With both
 benches the check catches all 30 mutants drawn over all modules and 19 of
 the 20 drawn in control logic, and one more is set aside by the sign-off
-command's rule. At a release only the top-level testbench counts, and four
+command's rule. The partition's list of runs holds ``+test=test_mode`` too,
+and with it the coverage check reaches 100.0% of the partition's lines and
+branches with the top-level testbench alone, the ``test_mode`` arm of the
+reset synchronizer included (``signoff run signoff/dm_partition.toml --only
+bench,mutants,coverage,gatesim``, which passes all four checks and runs the
+gate-level check 22 of 22). The four release survivors below were found
+before this run was added, and ``--release`` has not run on the partition
+since. At a release only the top-level testbench counts, and four
 mutants survive. They are listed in the following table.
 
 ==============================================  ===========  ==========================================================
@@ -269,9 +305,10 @@ only when its output queue has room for every result in flight
 6 Not checked
 =============
 
-The bench does not run with ``test_mode`` or ``scan_en`` at 1, so the test
-path of the reset synchronizers is not exercised. It does not check the block
-after a core reset shorter than the minimum length, and it takes no
-throughput figure under stalls. The gate-level runs of the sign-off command
-pass on the partition's synthesized and final netlists from three random
+Only ``+test=test_mode`` sets ``test_mode``, and it loads no table and moves
+no data, so no run moves data while the bank clock gates are open. No run
+sets ``scan_en``. The bench does not check the block after a core
+reset shorter than the minimum length, and it takes no throughput figure
+under stalls. The gate-level runs of the sign-off command pass on the
+partition's synthesized and final netlists from three random
 starts and from all ones (partition_route_third).

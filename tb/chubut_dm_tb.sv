@@ -51,6 +51,7 @@ module chubut_dm_tb;
   // Reset timing, in edges of each domain
   localparam int CORE_CLOSED_EDGES = 5;
   localparam int AXI_CLOSED_EDGES  = 4;
+  localparam int SYNC_EDGES        = 2;
   localparam int CORE_RESET_CYCLES = 2;
   localparam int AXI_RESET_CYCLES  = 4;
 
@@ -610,7 +611,8 @@ module chubut_dm_tb;
 
   // Edges counted while a reset is low, and since it was last low. The port
   // gates close after the first low edge and stay closed for the first
-  // CORE_CLOSED_EDGES or AXI_CLOSED_EDGES edges after the release.
+  // CORE_CLOSED_EDGES or AXI_CLOSED_EDGES edges after the release. In test
+  // mode the synchronizers pass their port, which saves SYNC_EDGES of these.
   int  core_low_edges    = 0;
   int  core_high_edges   = 1000;
   int  axi_low_edges     = 0;
@@ -628,14 +630,14 @@ module chubut_dm_tb;
     if (!core_rst_n && core_low_edges > 0) begin
       return 1'b1;
     end
-    return core_high_edges < CORE_CLOSED_EDGES;
+    return core_high_edges < CORE_CLOSED_EDGES - (test_mode ? SYNC_EDGES : 0);
   endfunction
 
   function automatic bit axi_must_be_closed();
     if (!axi_rst_n && axi_low_edges > 0) begin
       return 1'b1;
     end
-    return axi_high_edges < AXI_CLOSED_EDGES;
+    return axi_high_edges < AXI_CLOSED_EDGES - (test_mode ? SYNC_EDGES : 0);
   endfunction
 
   always @(negedge core_rst_n) begin
@@ -667,9 +669,14 @@ module chubut_dm_tb;
     bvalid_rise_time = $realtime;
   end
 
+  // test_mode opens the AXI clock gate, so axi_clk then has every clk edge
+  function automatic bit axi_edge_coming();
+    return axi_clk_en || test_mode;
+  endfunction
+
   always @(posedge clk) begin
     last_edge_time = $realtime;
-    if (axi_clk_en) begin
+    if (axi_edge_coming()) begin
       last_axi_edge_time = $realtime;
     end
   end
@@ -694,7 +701,7 @@ module chubut_dm_tb;
     amp_out_fire    = amp_out_valid && amp_out_ready;
     pl_out_sampled  = pl_out_data;
     amp_out_sampled = amp_out_data;
-    axi_edge_next   = axi_clk_en;
+    axi_edge_next   = axi_edge_coming();
     core_closed     = core_must_be_closed();
     axi_closed      = axi_must_be_closed();
 
@@ -905,7 +912,7 @@ module chubut_dm_tb;
     bit coming;
     do begin
       @(sample_point);
-      coming = axi_clk_en;
+      coming = axi_edge_coming();
       @(drive_point);
     end while (!coming);
   endtask
@@ -971,7 +978,7 @@ module chubut_dm_tb;
 
       while (!taken && waited <= AXI_TIMEOUT) begin
         @(sample_point);
-        coming = axi_clk_en;
+        coming = axi_edge_coming();
         taken  = coming && s_axi_awready && s_axi_wready;
         serial = axi_reset_serial;
         if (taken) begin
@@ -997,7 +1004,7 @@ module chubut_dm_tb;
             break;
           end
           @(sample_point);
-          coming = axi_clk_en;
+          coming = axi_edge_coming();
           edges  = edges + int'(coming);
           if (coming && s_axi_bvalid) begin
             write_response = s_axi_bresp;
@@ -1015,6 +1022,13 @@ module chubut_dm_tb;
       s_axi_bready = 1'b0;
       if (taken && !abandoned_write && edges > 2 && write_address[7:2] != TABLE_WRITE[7:2]) begin
         fail($sformatf("write to %h answered %0d axi_clk edges after it was taken",
+                       write_address, edges));
+      end
+
+      // An answer on the second edge would mean that axi_clk is still divided
+      if (test_mode && taken && !abandoned_write && edges != 1
+          && write_address[7:2] != TABLE_WRITE[7:2]) begin
+        fail($sformatf("write to %h answered %0d clk edges after it was taken in test mode",
                        write_address, edges));
       end
       if (write_response === OKAY) begin
@@ -1046,7 +1060,7 @@ module chubut_dm_tb;
 
       while (!taken && waited <= AXI_TIMEOUT) begin
         @(sample_point);
-        coming = axi_clk_en;
+        coming = axi_edge_coming();
         taken  = coming && s_axi_arready;
         serial = axi_reset_serial;
         if (taken) begin
@@ -1068,7 +1082,7 @@ module chubut_dm_tb;
             break;
           end
           @(sample_point);
-          coming = axi_clk_en;
+          coming = axi_edge_coming();
           edges  = edges + int'(coming);
           if (coming && s_axi_rvalid) begin
             read_data     = s_axi_rdata;
@@ -1087,6 +1101,10 @@ module chubut_dm_tb;
       s_axi_rready = 1'b0;
       if (taken && !abandoned_read && edges > 2) begin
         fail($sformatf("read of %h answered %0d axi_clk edges after it was taken",
+                       read_address, edges));
+      end
+      if (test_mode && taken && !abandoned_read && edges != 1) begin
+        fail($sformatf("read of %h answered %0d clk edges after it was taken in test mode",
                        read_address, edges));
       end
       reads_served++;
@@ -2213,6 +2231,159 @@ module chubut_dm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: test mode
+  // --------------------------------------------------------------------------
+
+  // scan_en stays 0, so every register captures as in operation while the
+  // clock gates are open and each domain's reset comes straight from its
+  // port. No table is loaded and ENABLE stays 0, so the core domain is seen
+  // through STATUS and the answers to table writes.
+  task automatic run_test_mode();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] marker;
+    logic [1:0]  read_response;
+    logic [1:0]  write_response;
+    longint      release_edge;
+    longint      read_edge;
+    longint      write_edge;
+    longint      status_edges[$];
+    logic [31:0] status_values[$];
+    int          third_edge_reads  = 0;
+    int          fourth_edge_reads = 0;
+    int          root = int'(root_address(first_composition));
+
+    // Power-up at the minimum lengths
+    test_mode = 1'b1;
+    bring_up(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+    expect_reset_values("registers after power-up in test mode");
+    expect_register(STATUS,      32'h0, "STATUS after power-up in test mode");
+    expect_register(ERROR_COUNT, 32'h0, "ERROR_COUNT after power-up in test mode");
+
+    // Writes and reads
+    write_register(COMPOSITION, composition_word(second_composition));
+    expect_register(COMPOSITION, composition_word(second_composition), "write and read back in test mode");
+    marker = random_word();
+    write_register(TABLE_DATA_HI, marker);
+    expect_register(TABLE_DATA_HI, marker & MASK_DATA_HI, "write and read back in test mode");
+
+    // AXI reset with a read and a write waiting. The gates open after the
+    // second axi_clk edge after the release, and ready may follow valid one
+    // edge later, so both are taken on the third or fourth edge. Through the
+    // synchronizer that would be the fifth or sixth.
+    marker = random_word();
+    fork
+      axi_reset_pulse(random_fraction(), AXI_RESET_CYCLES);
+      begin
+        wait_cycles(2);
+        fork
+          axi_read(COMPOSITION, data, read_response);
+          axi_write(TABLE_DATA_LO, marker, 4'hF, write_response);
+        join
+      end
+    join
+    release_edge = axi_cycle_count - axi_high_edges;
+    read_edge    = read_taken_edge - release_edge;
+    write_edge   = write_taken_edge - release_edge;
+    note($sformatf("read and write waiting through an AXI reset in test mode taken at edges %0d and %0d after the release",
+                   read_edge, write_edge));
+    if (read_edge < 3 || read_edge > 4 || write_edge < 3 || write_edge > 4) begin
+      fail($sformatf("read and write waiting through an AXI reset in test mode taken at edges %0d and %0d after the release",
+                     read_edge, write_edge));
+    end
+    if (read_response !== OKAY || data !== RESET_COMPOSITION) begin
+      fail($sformatf("first read after an AXI reset in test mode gives %h, answer %0d", data,
+                     read_response));
+    end
+    if (write_response !== OKAY) begin
+      fail($sformatf("first write after an AXI reset in test mode answered %0d", write_response));
+    end
+    expect_register(TABLE_DATA_LO, marker, "write in the first cycles after an AXI reset in test mode");
+    write_register(TABLE_DATA_LO, 32'h0);
+    expect_reset_values("registers after an AXI reset in test mode");
+
+    // STATUS read back to back across core resets of the minimum length.
+    // A read taken on edge k after the release shows the gates as edge
+    // k - 1 left them, and they open after the third edge, so CORE_RESET
+    // reads 1 up to k = 3 and 0 from k = 4. Through the synchronizer it
+    // would read 1 up to k = 5.
+    for (int delay = 0; delay < 4; delay++) begin
+      status_edges.delete();
+      status_values.delete();
+      fork
+        core_reset_pulse(random_fraction(), CORE_RESET_CYCLES);
+        begin
+          wait (!core_rst_n);
+          wait_cycles(delay);
+          repeat (4) begin
+            read_status(status);
+            status_edges.push_back(read_taken_edge);
+            status_values.push_back(status);
+          end
+        end
+      join
+      release_edge = axi_cycle_count - core_high_edges;
+      foreach (status_values[index]) begin
+        read_edge = status_edges[index] - release_edge;
+        third_edge_reads  += int'(read_edge == 3);
+        fourth_edge_reads += int'(read_edge == 4);
+        if ((status_values[index] & STATUS_ACTIVE) != 0) begin
+          fail($sformatf("STATUS %h at edge %0d of a core reset in test mode", status_values[index],
+                         read_edge));
+        end
+        if (((status_values[index] & STATUS_CORE_RESET) != 0) != (read_edge <= 3)) begin
+          fail($sformatf("STATUS %h read at edge %0d after a core release in test mode",
+                         status_values[index], read_edge));
+        end
+      end
+    end
+    note($sformatf("%0d STATUS reads at the third and %0d at the fourth edge after a core release",
+                   third_edge_reads, fourth_edge_reads));
+    if (third_edge_reads == 0 || fourth_edge_reads == 0) begin
+      fail("no STATUS read fell on the third or the fourth edge after a core release");
+    end
+    check_error_count("error count after core resets in test mode");
+
+    // Long core reset seen by a table write
+    set_row_data(first_table[root]);
+    fork
+      core_reset_pulse(0.5, 40);
+      begin
+        wait_cycles(10);
+        read_status(status);
+        if ((status & (STATUS_CORE_RESET | STATUS_ACTIVE)) !== STATUS_CORE_RESET) begin
+          fail($sformatf("STATUS %h in a core reset in test mode", status));
+        end
+        axi_write(TABLE_WRITE, 32'(root), 4'hF, write_response);
+        if (write_response !== SLVERR) begin
+          fail($sformatf("table write in a core reset in test mode answered %0d", write_response));
+        end
+      end
+    join
+    wait_core_open();
+    write_row(root, first_table[root], write_response);
+    if (write_response !== OKAY) begin
+      fail($sformatf("table write after a core reset in test mode answered %0d", write_response));
+    end
+    expect_register(STATUS, 32'h0, "STATUS after a table write in test mode");
+
+    // Both resets together
+    write_register(WEIGHT23, random_word());
+    fork
+      core_reset_pulse(random_fraction(), CORE_RESET_CYCLES);
+      axi_reset_pulse(random_fraction(), AXI_RESET_CYCLES);
+    join
+    wait_core_open();
+    wait_axi_open();
+    expect_reset_values("registers after both resets in test mode");
+    expect_register(STATUS,      32'h0, "STATUS after both resets in test mode");
+    expect_register(ERROR_COUNT, 32'h0, "ERROR_COUNT after both resets in test mode");
+    marker = random_word() & MASK_WEIGHT;
+    write_register(WEIGHT01, marker);
+    expect_register(WEIGHT01, marker, "write and read back after both resets in test mode");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -2248,6 +2419,7 @@ module chubut_dm_tb;
       "registers":   run_registers();
       "enable":      run_enable();
       "invalid":     run_invalid();
+      "test_mode":   run_test_mode();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

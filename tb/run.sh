@@ -26,6 +26,7 @@ runs=(
   "+test=registers +seed=7"
   "+test=enable +seed=8"
   "+test=invalid +seed=9"
+  "+test=test_mode +seed=10"
 )
 
 # A run is named after its plusargs, as the sign-off tool names it
