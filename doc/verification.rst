@@ -277,9 +277,9 @@ and with it the coverage check reaches 100.0% of the partition's lines and
 branches with the top-level testbench alone, the ``test_mode`` arm of the
 reset synchronizer included (``signoff run signoff/dm_partition.toml --only
 bench,mutants,coverage,gatesim``, which passes all four checks and runs the
-gate-level check 22 of 22). The four release survivors below were found
-before this run was added, and ``--release`` has not run on the partition
-since. At a release only the top-level testbench counts, and four
+gate-level check 22 of 22). ``signoff run signoff/dm_partition.toml
+--release`` at ``d444396``, which holds this run, gives SIGNOFF PASS on the
+release databases and leaves the same four survivors as before it. At a release only the top-level testbench counts, and four
 mutants survive. They are listed in the following table.
 
 ==============================================  ===========  ==========================================================
