@@ -340,9 +340,12 @@ output. All 21,125 scan flops of the design lie on no chain.
 8.2 Final databases
 -------------------
 
-``make -k checks check-floorplan-part transit top-clock-report`` ran on the
-final databases of the release run (clean_run_second) at 128f628, with
-their SPEF. The results are given in the following table.
+``make -k checks check-floorplan-part transit top-clock-report`` ran inside
+``make signoff`` of the release run (release_run), in a clean checkout of
+128f628, on its final databases with their SPEF. The results are given in
+the following table. They are those of the same checks on the databases of
+clean_run_second, which release_run rebuilt with the same checksums, and
+the flat timing reports and ``boundary.txt`` of the two runs are the same.
 
 ====================  ==========================================================  ======
 Check                 Figure                                                      Result

@@ -557,8 +557,9 @@ together over all eight instances, each with its own extracted wires, and
 gives the worst slack of the paths that cross each partition's boundary. The
 following table gives those slacks in ``func`` with the clock arrival at each
 instance's clock pin against the mean of the hub registers, from the
-databases of the release run (clean_run_second). The ``in`` paths run from
-the top into the partition and the ``out`` paths the other way.
+release databases (clean_run_second, rebuilt with the same checksums by
+release_run). The ``in`` paths run from the top into the partition and the
+``out`` paths the other way.
 
 ===============  ===============  ==========  ==========  ==========  ==========
 Instance         Clock vs hub     In setup    In hold     Out setup   Out hold

@@ -248,8 +248,10 @@ logic are proved equivalent. The ``+test=test_mode`` run catches the inverted
 The coverage check passes with 100.0% of the lines and 99.7% of the branches
 of the RTL reached by this bench alone. The one branch that it misses is the
 saturation of ERROR_COUNT in ``dm_run_control``, which the run-control bench
-reaches. The three surviving mutants are listed in the following table with
-the reason that no run reaches them.
+reaches. ``signoff run signoff/chubut_dm.toml --release`` at ``21ce2fc``, on
+the release databases, gives SIGNOFF PASS and leaves the same three
+survivors, which are listed in the following table with the reason that no
+run reaches them.
 
 ================================================  ==========================================================
 Survivor                                          Reason

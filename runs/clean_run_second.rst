@@ -83,7 +83,8 @@ had lain behind the wires into the partition pins, the worst on the
 ``idx_data`` bus (clean_run_first, Section 3). The mean clock arrival at the
 hub registers, which the port budgets count from, moved from 592.4 to
 578.8 ps at SS. How much of the 72 ps each of these accounts for was not
-traced, and the budgets were not changed.
+traced here, and the budgets were not changed. The split was traced
+later, on the release databases (release_run, Section 4).
 
 4 Not checked
 =============

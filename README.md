@@ -11,18 +11,20 @@ and two dematcher engines with their own table copies in 16 SRAM macros
 
 ![Routed top level](runs/img/top_6_final.png)
 
-**Status: signed off, release 1.0 (commit 128f628).** Both levels give
-SIGNOFF PASS on the databases of the release run (clean_run_second): the
-partition with 28 checks and the top with 29, with the figures recorded in
-`runs/signoff.csv`. Every own check passes on the same databases, and
-`signoff/pending` is empty. The databases were built by `make signoff` in a
-clean checkout of a832981. That run's top sign-off failed only its record
-check, because the new transition limit moved the top's figures; the record
-was renewed, and in the same checkout the sign-off command ran again at
-b694df9 and the own checks at 128f628. Neither commit changes a flow file or
-a sign-off input other than the record. No single
-`make signoff` has run from a clean checkout of 128f628 itself (see Open
-points).
+**Status: signed off, release 1.0 (commit 128f628, tag `v1.0`).** One
+`make signoff` from a clean checkout of 128f628 with an empty build folder
+(release_run, 2 h 10 min) gave SIGNOFF PASS on the partition (28 checks) and
+the top (29 checks), and every own check passed. `signoff run --release` then
+gave SIGNOFF PASS on both levels in the same checkout, and `make handoff`
+built the 30 hand-off views from its databases. The run rebuilt the
+databases of clean_run_second with the same checksums, so its figures are
+those recorded in `runs/signoff.csv`. `signoff/pending` is empty.
+
+The commits after the release add the testbench run `+test=test_mode`
+(d444396), which catches one more mutant, make the partition's stage stamps
+hold content only (513c848), and change documents and run records. The
+release runs of the sign-off command at those commits are in release_run,
+Section 5.
 
 The RTL is frozen at f83a9e8. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
@@ -35,28 +37,28 @@ typical timing view only and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean_run_second (databases as partition_route_sixth) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | clean_run_second |
-| Setup at SS, partition | WNS >= 0 at 1.25 ns | +116.4 ps | clean_run_second |
-| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +6.2 ps in both modes | clean_run_second |
-| Setup at SS, top | WNS >= 0 | +32.6 ps | clean_run_second |
-| Hold, top, SS / FF | >= 0 | +29.7 / +7.3 ps in both modes | clean_run_second |
-| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +25.0 ps, hold +29.7 ps SS and +6.2 ps FF; shift hold +29.7 ps SS and +6.2 ps FF | `make flat-timing`, clean_run_second |
-| Transition limit (sign-off, and own check behind the partition pins) | 320 ps at every pin, SS | worst 281.7 ps at SS; 0 pins over in flat timing | clean_run_second |
-| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 10.6 ps at SS, 24.1 ps at FF | `make top-clock-report`, clean_run_second |
-| Clock pin slew (sign-off) | 60 ps | partition 17.5 ps, top 31.0 ps | clean_run_second |
-| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 46.1 / 46.1 ps, top 53.4 / 50.5 ps | `make clock-slew`, clean_run_second |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_run (databases as partition_route_sixth) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_run |
+| Setup at SS, partition | WNS >= 0 at 1.25 ns | +116.4 ps | release_run |
+| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +6.2 ps in both modes | release_run |
+| Setup at SS, top | WNS >= 0 | +32.6 ps | release_run |
+| Hold, top, SS / FF | >= 0 | +29.7 / +7.3 ps in both modes | release_run |
+| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +25.0 ps, hold +29.7 ps SS and +6.2 ps FF; shift hold +29.7 ps SS and +6.2 ps FF | `make flat-timing`, release_run |
+| Transition limit (sign-off, and own check behind the partition pins) | 320 ps at every pin, SS | worst 281.7 ps at SS; 0 pins over in flat timing | release_run |
+| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 10.6 ps at SS, 24.1 ps at FF | `make top-clock-report`, release_run |
+| Clock pin slew (sign-off) | 60 ps | partition 17.5 ps, top 31.0 ps | release_run |
+| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 46.1 / 46.1 ps, top 53.4 / 50.5 ps | `make clock-slew`, release_run |
 | Throughput, matcher and dematcher | >= 12.8 G amplitudes/s | 12.800 and 12.800 | bench test=workload |
-| Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim |
-| Mutants | 26 of 30, 14 of 20 in control | pass on both levels | sign-off mutants |
-| Coverage | 90% of lines and branches | partition 100% and 98.7% | sign-off coverage |
+| Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim, release_run |
+| Mutants | 26 of 30, 14 of 20 in control | release bars: partition 28 of 30 and 18 of 20, top 28 of 30 and 18 of 20; top 29 of 30 with `+test=test_mode` on main | sign-off mutants, release_run (Section 5 for main) |
+| Coverage | 90% of lines and branches | at the release, by the top-level testbench alone: partition 100% and 98.7%, top 100% and 99.3%; partition branches 100% with `+test=test_mode` | sign-off coverage, release_run |
 | Transit, port register to partition register and back | at most 5 cycles | 3 to 4 | `make transit` |
-| Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 56.0% on the final database (2,323 of 4,149 um2) | clean_run_second |
-| SLVT share (own check) | at most 32% of cells | 5.77% overall, partition 5.59%, top 7.17% | `make slvt-share`, clean_run_second |
-| Static IR drop | 1% partition, 2% top (3% shared) | 0.65% partition, 1.75% top | sign-off ir, clean_run_second |
-| Power from the workload | recorded | 12.88 mW a partition, 108.0 mW for the block | sign-off power, clean_run_second |
+| Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 56.0% on the final database (2,323 of 4,149 um2) | release_run |
+| SLVT share (own check) | at most 32% of cells | 5.77% overall, partition 5.59%, top 7.17% | `make slvt-share`, release_run |
+| Static IR drop | 1% partition, 2% top (3% shared) | 0.65% partition, 1.75% top | sign-off ir, release_run |
+| Power from the workload | recorded | 12.88 mW a partition, 108.0 mW for the block | sign-off power, release_run |
 | DRC and LVS | clean | both levels pass (the top's deck on a sample of windows) | sign-off drc, lvs |
-| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, longest 1,321 flops, 21,125 scan flops | `make scan-shift`, clean_run_second |
+| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, longest 1,321 flops, 21,125 scan flops | `make scan-shift`, release_run |
 | Four-state reset check (own check) | no control output unknown | 0 failures on both final netlists | `make reset-xcheck-netlist` |
 | Partition port budgets (own check) | SDC, sign-off configuration and specification agree | 0 differences | `make budget-check` |
 | Channels between partitions (own check) | at most 10 um | 9.18 um | `make check-floorplan` |
@@ -78,13 +80,10 @@ the top.
 
 ## Open points
 
-- No `make signoff` has run from a clean checkout of the release commit
-  itself. The release databases come from such a run of a832981
-  (clean_run_second), whose flow files are those of the release, and the
-  sign-off command and own checks ran on them at the release commit.
-- The transition limit cost the top 72 ps of setup: +32.6 ps at SS in
-  sign-off and +25.0 ps in flat timing, both on `axi_clk_en` into the AXI
-  clock gate. The causes were not separated (clean_run_second, Section 3).
+- The top's setup margin is +32.6 ps at SS, on `axi_clk_en` into the AXI
+  clock gate. The path lost 72 ps to the transition limit, because its
+  240 um wire to the gate now has four buffers on nets that the router put
+  on M2 (release_run, Section 4). No fix was tried.
 - The top's Liberty view differs from flat timing beyond the 5 ps of
   `make lib-compare` (integration notes, Section 6): its input checks carry
   no OCV, output hold uses the late clock-to-output table, and the reset
@@ -93,19 +92,19 @@ the top.
 - Partition utilization stands exactly at its limit (55.99%).
 - The top's scan chains are not regrouped by clock leaf, as the
   partition's are, so the top carries many hold buffers on scan inputs
-  (1,336 of 3,065 on top_route_fourth; not counted on the release run).
+  (1,517 of 3,533 on the release database).
 - The post-route ECO stage found nothing to repair on the release top and
   copied it; its one repair so far was on a copy of the third route
   (runs/top_eco_trial.rst).
-- A fresh checkout in another folder reruns the partition from synthesis,
-  since the partition's stage stamps hold the files' paths as well as their
-  contents.
+- Mutants that survive at the release bars, with the reason that no run of
+  the top-level testbench reaches them, are listed in the verification
+  description, Section 5: three at the top on main, four in the partition.
 
 ## Release record
 
 | Version | Commit | Sign-off | Open |
 |---|---|---|---|
-| 1.0 | 128f628 | SIGNOFF PASS on both levels, every own check passes (clean_run_second) | the points above |
+| 1.0 | 128f628 | `make signoff` from a clean checkout: SIGNOFF PASS on both levels and every own check passes; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 30 files (release_run) | the points above |
 
 ## Test command
 
@@ -123,7 +122,8 @@ partition's views, runs the top's ECO stage, then the sign-off command on
 each level and the project's own checks. The partition runs at 8 threads
 and the top at 10 (`PART_THREADS`, `TOP_THREADS`), the counts of the
 recorded runs, since placement and routing repeat exactly only at a fixed
-count. It takes about two and a half hours and runs outside CI. `make handoff` then collects the views for chip integration into
+count. It took 2 h 10 min in release_run and runs outside CI. `make handoff`
+then collects the views for chip integration into
 `build/handoff`, with a manifest of checksums (integration notes, Section 6).
 
 ## Tools
