@@ -106,9 +106,10 @@ the gate placed near the clock entry, would be the next step. The budget of
 5 After the run
 ===============
 
-``scripts/hold_classes.tcl`` on the run's final databases counts 3,533 hold
-buffers at the top (1,517 on scan inputs, 508 on port inputs, 1,508 others)
-and 475 in the partition (76 port inputs, 112 scan inputs, 63 SRAM inputs,
+``scripts/hold_classes.tcl``, run on the final databases of clean_run_second,
+which have the same checksums as this run's, counts 3,533 hold buffers at
+the top (1,517 on scan inputs, 508 on port inputs, 1,508 others) and 475 in
+the partition (76 port inputs, 112 scan inputs, 63 SRAM inputs,
 33 outputs, 191 others).
 
 On main after the release, the testbench gained ``+test=test_mode``
