@@ -88,6 +88,8 @@ handoff:
 	    $(call HANDOFF_AFTER,$$report,$$source,flat-timing); done; done
 
 	$(MAKE) --no-print-directory -C $(FLOW_ROOT) top-views
+	@$(MAKE) --no-print-directory -C $(FLOW_ROOT) lib-compare || \
+	  { echo "FAIL: make lib-compare failed, so the views are not handed off"; exit 1; }
 
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/timing
@@ -102,6 +104,11 @@ handoff:
 	  test -e $$report || continue; \
 	  cp $$report $(HANDOFF_DIR)/timing/ || exit 1; \
 	  echo "timing/$$(basename $$report) $$report flat-timing" >> $(HANDOFF_DIR)/.sources; \
+	done
+	@for table in $(CHECKS_LIB_DIR)/*_table.txt; do \
+	  test -s $$table || { echo "FAIL: no lib-compare table in $(CHECKS_LIB_DIR)"; exit 1; }; \
+	  cp $$table $(HANDOFF_DIR)/timing/lib_compare_$$(basename $$table) || exit 1; \
+	  echo "timing/lib_compare_$$(basename $$table) $$table lib-compare" >> $(HANDOFF_DIR)/.sources; \
 	done
 
 	@commit=$$(git -C $(FLOW_ROOT) rev-parse HEAD) || { echo "FAIL: no git commit for the manifest"; exit 1; }; \

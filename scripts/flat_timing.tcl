@@ -99,43 +99,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# In shift test_mode holds the AXI clock gate open, and OpenSTA passes no
-# edge through a gate whose enable is held, so the AXI clock defined on the
-# gate output would start there with no latency, about 200 ps early. It is
-# given the clock's arrival at the gate input plus the gate's own delay as
-# source latency, with the cell derates.
+# In shift the AXI clock gate passes the clock edge as in func
+# (scripts/axi_clock_latency.tcl).
 if {$mode eq "shift"} {
-  set gate_input  [get_pins -quiet u_axi_clock_gate*/CLK]
-  set gate_output [get_pins -quiet u_axi_clock_gate*/GCLK]
-  if {[llength $gate_input] != 1 || [llength $gate_output] != 1} {
-    give_up "no single AXI clock gate"
-  }
-  sta::redirect_string_begin
-  report_dcalc -from $gate_input -to $gate_output -digits 3
-  set dcalc [sta::redirect_string_end]
-  if {![regexp {CLK \^ -> GCLK \^.*?Delay = ([0-9.]+)} $dcalc -> gate_delay]} {
-    give_up "no rising delay of the AXI clock gate"
-  }
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::find_pin [get_full_name $gate_input]] vertices] 0]
-  # The fast session, which checks hold alone, gives no late arrival at the
-  # gate, so its late latency is the early one with the late derate.
-  foreach side {min max} option {-early -late} derate {0.95 1.05} {
-    set times {}
-    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
-      if {[lindex $key 0] eq "clk" && [lindex $key 2] eq "rise"} { lappend times $time }
-    }
-    if {[llength $times]} {
-      set arrival [expr {[tcl::mathfunc::$side {*}$times] * 1e12}]
-    } elseif {$side eq "max" && [info exists early_arrival]} {
-      set arrival [expr {$early_arrival * 1.05 / 0.95}]
-    } else {
-      give_up "no clk arrival at the AXI clock gate"
-    }
-    if {$side eq "min"} { set early_arrival $arrival }
-    set latency [expr {$arrival + $derate * $gate_delay}]
-    set_clock_latency -source $option $latency [get_clocks axi_clk]
-    puts [format "AXI clock source latency %s %.1f ps" [string trimleft $option -] $latency]
+  source [file join [file dirname [info script]] axi_clock_latency.tcl]
+  if {[catch {axi_clock_latency} message]} {
+    give_up $message
   }
 }
 

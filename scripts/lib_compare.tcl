@@ -33,13 +33,24 @@ set corner [setting LIB_COMPARE_CORNER]
 if {$corner ni {slow fast}} {
   give_up "corner $corner is neither slow nor fast"
 }
+set mode [setting LIB_COMPARE_MODE]
+if {$mode ni {func shift}} {
+  give_up "mode $mode is neither func nor shift"
+}
+set run    "$mode mode, $corner corner"
 set folder [setting LIB_COMPARE_DIR]
 set sdc    [setting LIB_COMPARE_SDC]
 file mkdir $folder
-set flat_slacks [file join $folder ${corner}_flat.slacks]
-set own_slacks  [file join $folder ${corner}_$side.slacks]
-set own_report  [file join $folder ${corner}_$side.rpt]
+set stem        [file join $folder ${mode}_$corner]
+set flat_slacks ${stem}_flat.slacks
+set own_slacks  ${stem}_$side.slacks
+set own_report  ${stem}_$side.rpt
 file delete -force $own_slacks $own_report
+
+# The AXI ports are timed on axi_clk in func. In shift only the scan ports
+# are compared, as the shift SDC times the rest only for the chains.
+set axi_pattern  {s_axi_*}
+set scan_pattern {scan_*}
 
 # ------------------------------------------------------------------------------
 # Flat design
@@ -129,7 +140,7 @@ if {$side eq "model"} {
     give_up "the model $top has no pins"
   }
 
-  set wrapper [file join $folder ${top}_wrapper_$corner.v]
+  set wrapper [file join $folder ${top}_wrapper_${mode}_$corner.v]
   set channel [open $wrapper w]
   puts $channel "// Written by scripts/lib_compare.tcl from [file tail $model]"
   puts $channel "module ${top}_wrapper ([join $names {, }]);"
@@ -149,11 +160,11 @@ if {$side eq "model"} {
   set channel [open $sdc]
   set text    [read $channel]
   close $channel
-  set edits {
-    {create_generated_clock -name axi_clk [^\n]*\\\n[^\n]*\n} {}                   1
-    {\{clk axi_clk\}}                                         {clk}                2
-    {at_mean_arrival axi_clk}                                 {at_mean_arrival clk} 1
-  }
+  set edits [list \
+    {create_generated_clock -name axi_clk [^\n]*\\\n[^\n]*\n} {}                   1 \
+    {\{clk axi_clk\}}                                         {clk}                2 \
+    {at_mean_arrival axi_clk}                                 {at_mean_arrival clk} \
+      [expr {$mode eq "func" ? 1 : 0}]]
   foreach {pattern replacement expected} $edits {
     set count [regsub -all -- $pattern $text $replacement text]
     if {$count != $expected} {
@@ -165,7 +176,7 @@ if {$side eq "model"} {
       give_up "[file tail $sdc] still names axi_clk after the edits: [string trim $line]"
     }
   }
-  set sdc_read [file join $folder ${top}_model_$corner.sdc]
+  set sdc_read [file join $folder ${top}_model_${mode}_$corner.sdc]
   set channel [open $sdc_read w]
   puts $channel "# Written by scripts/lib_compare.tcl from [file tail $sdc] for the model side"
   puts -nonewline $channel $text
@@ -192,17 +203,66 @@ if {$read_error} {
 }
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+if {$mode eq "shift" && $side eq "flat"} {
+  source [file join [file dirname [info script]] axi_clock_latency.tcl]
+  if {[catch {axi_clock_latency} message]} {
+    give_up $message
+  }
+}
 
-# Every port gets 0 ps on clk at both sides, because the model's arcs count
-# from the clk pin while the SDC's delays count from the mean register
+# Every port gets 0 ps on its clock at both sides, because the model's arcs
+# count from the clk pin while the SDC's delays count from the mean register
 # arrival, and scan_en has no delay in the SDC although the model times it.
 # The SDC's loads, exceptions and uncertainty stay as they are.
+#
+# In func the AXI ports count from axi_clk on the flat side. The model has
+# no AXI clock, and its AXI arcs count from clk, so on the model side they
+# get the multicycle paths that the integration notes give the chip: setup
+# on the second clk edge, hold on the launching edge. Those are the AXI
+# clock's two-cycle relation when the chip launches and captures on the
+# edges where axi_clk_en opens the gate.
 foreach clock [all_clocks] {
   unset_input_delay  -clock $clock [all_inputs -no_clocks]
   unset_output_delay -clock $clock [all_outputs]
 }
-set_input_delay  0 -clock clk [all_inputs -no_clocks]
-set_output_delay 0 -clock clk [all_outputs]
+set axi_inputs  [get_ports -quiet -filter "direction == input"  $axi_pattern]
+set axi_outputs [get_ports -quiet -filter "direction == output" $axi_pattern]
+if {[llength $axi_inputs] == 0 || [llength $axi_outputs] == 0} {
+  give_up "no AXI input or output matches $axi_pattern"
+}
+set clk_inputs  {}
+set clk_outputs {}
+foreach port [all_inputs -no_clocks] {
+  if {$mode eq "shift" || ![string match $axi_pattern [get_full_name $port]]} { lappend clk_inputs $port }
+}
+foreach port [all_outputs] {
+  if {$mode eq "shift" || ![string match $axi_pattern [get_full_name $port]]} { lappend clk_outputs $port }
+}
+set_input_delay  0 -clock clk $clk_inputs
+set_output_delay 0 -clock clk $clk_outputs
+if {$mode eq "func"} {
+  if {$side eq "flat"} {
+    # The chip's AXI clock edges lie on clk's edges at the clk port, so the
+    # AXI clock's latency up to its gate, which OpenSTA would add to each
+    # port delay on axi_clk as source latency, is left out.
+    set_input_delay  0 -clock axi_clk -source_latency_included $axi_inputs
+    set_output_delay 0 -clock axi_clk -source_latency_included $axi_outputs
+  } else {
+    set_input_delay  0 -clock clk $axi_inputs
+    set_output_delay 0 -clock clk $axi_outputs
+    set_multicycle_path 2 -setup -from $axi_inputs
+    set_multicycle_path 1 -hold  -from $axi_inputs
+    set_multicycle_path 2 -setup -to   $axi_outputs
+    set_multicycle_path 1 -hold  -to   $axi_outputs
+  }
+}
+
+# A port path has no launching or capturing register outside the block, so
+# it has no clock path in common with the block's. OpenSTA would still give
+# the AXI ports a reconvergence credit on the flat side, for the clock path
+# up to the AXI clock gate that axi_clk's source latency stands for (27 ps at
+# SS), so the credit is turned off on both sides.
+set sta_crpr_enabled 0
 
 # The SRAM copies get the derate of the flat timing check.
 if {$side eq "flat"} {
@@ -223,7 +283,7 @@ if {$side eq "flat"} {
 # connect to nothing carry no arc and are only classed. OpenSTA gives the last
 # two a slack of 0 rather than none.
 set channel [open $own_slacks w]
-puts $channel "# port slacks, $side side, $corner corner (ps)"
+puts $channel "# port slacks, $side side, $run (ps)"
 set ports {}
 foreach port [get_ports *] {
   set name      [get_full_name $port]
@@ -294,7 +354,7 @@ foreach group [lsort -dictionary [dict keys $groups]] {
 puts "$side slacks of [llength $ports] ports in $own_slacks, worst paths in $own_report"
 
 if {$side eq "flat"} {
-  puts "LIB COMPARE FLAT SIDE DONE ($corner corner)"
+  puts "LIB COMPARE FLAT SIDE DONE ($run)"
   exit 0
 }
 
@@ -326,10 +386,26 @@ if {![info exists flat]} {
   give_up "[file tail $flat_slacks] holds no port"
 }
 
-# Besides clock, held and open ports, only the model's supply pins may carry
-# no arc.
+# Besides clock, held and open ports, only the model's supply pins and the
+# ports whose pin group in the model says why it has no arc may carry none.
 set supply_pins {VDD VSS}
 set untimed     {}
+set no_arc      {}
+set with_arcs   {}
+set channel [open $model]
+set pin_name ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} continue
+  if {$pin_name ne "" && [regexp {/\* no arc: (.*) \*/} $line -> reason]} {
+    dict set no_arc $pin_name $reason
+  }
+  if {$pin_name ne "" && [regexp {^\s*timing\(\)} $line]} {
+    dict set with_arcs $pin_name 1
+  }
+}
+close $channel
+set not_compared {}
+set no_arc_rows  {}
 
 foreach name [lsort -dictionary [dict keys $flat]] {
   if {![dict exists $own $name]} {
@@ -367,6 +443,24 @@ foreach name $ports {
   }
   if {$class ne "timed"} {
     lappend untimed "$name ($class)"
+    continue
+  }
+  if {$mode eq "shift" && ![string match $scan_pattern $name]} {
+    lappend not_compared $name
+    continue
+  }
+  # A port without arc must have its reason in the model and a path on the
+  # flat side, which the report gives with the reason.
+  # The model side may still show a path to such a pin, which an SDC bound
+  # from the port ends there, so the model's own text is read instead.
+  if {[dict exists $no_arc $name]} {
+    if {[dict exists $with_arcs $name]} {
+      fail "port $name has arcs in the model, which says it has none"
+    } elseif {[dict get $flat $name setup] eq "none" && [dict get $flat $name hold] eq "none"} {
+      fail "port $name has no path on the flat side either, so its reason is not borne out"
+    } else {
+      dict set no_arc_rows $name [list [dict get $flat $name setup] [dict get $flat $name hold]]
+    }
     continue
   }
   set timed 0
@@ -415,11 +509,15 @@ proc worst_of {slacks names check} {
 }
 
 set table {}
-lappend table "model [file tail $model] against flat timing, $corner corner (ps, difference is model minus flat)"
+lappend table "model [file tail $model] against flat timing, $run (ps, difference is model minus flat)"
 lappend table ""
 lappend table [format "%-18s %5s %-5s %9s %9s %10s  %s" group ports check flat model difference "at port"]
 foreach group [lsort -dictionary [dict keys $groups]] {
-  set members [dict get $groups $group]
+  set members {}
+  foreach name [dict get $groups $group] {
+    if {$name ni $not_compared && ![dict exists $no_arc_rows $name]} { lappend members $name }
+  }
+  if {[llength $members] == 0} continue
   foreach check {setup hold} {
     set flat_worst  [worst_of $flat $members $check]
     set model_worst [worst_of $own  $members $check]
@@ -451,13 +549,20 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   }
 }
 lappend table ""
+dict for {name slacks} $no_arc_rows {
+  lassign $slacks setup hold
+  lappend table "no arc: $name, flat setup [slack_text $setup] hold [slack_text $hold]: [dict get $no_arc $name]"
+}
+if {[llength $not_compared]} {
+  lappend table "not compared in shift: [join $not_compared {, }]"
+}
 lappend table "not timed: [join $untimed {, }]"
 lappend table [format "worst difference %+.1f ps (%s), tolerance %.1f ps" $worst_difference $worst_port $tolerance]
 puts ""
 puts [join $table \n]
 puts ""
 
-set channel [open [file join $folder ${corner}_table.txt] w]
+set channel [open ${stem}_table.txt w]
 puts $channel [join $table \n]
 close $channel
 
@@ -465,10 +570,10 @@ close $channel
 # Result
 # ------------------------------------------------------------------------------
 
-puts [format "FIGURE lib_compare_%s_worst_ps %.1f" $corner [expr {abs($worst_difference)}]]
+puts [format "FIGURE lib_compare_%s_%s_worst_ps %.1f" $mode $corner [expr {abs($worst_difference)}]]
 if {$failures > 0} {
-  puts "LIB COMPARE FAIL ($corner corner, $failures failures)"
+  puts "LIB COMPARE FAIL ($run, $failures failures)"
   exit 1
 }
-puts "LIB COMPARE PASS ($corner corner)"
+puts "LIB COMPARE PASS ($run)"
 exit 0

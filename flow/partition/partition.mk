@@ -39,7 +39,7 @@ PART_STAGE_cts    = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/partition/pre
                     $(FLOW_ROOT)/flow/partition/post_cts.tcl $(FLOW_ROOT)/flow/partition/scan_reorder.tcl
 PART_STAGE_route  = $(PART_SETTINGS)
 PART_STAGE_final  = $(PART_SETTINGS)
-PART_STAGE_views  = $(FLOW_ROOT)/flow/partition/write_views.tcl $(PART_SDC)
+PART_STAGE_views  = $(FLOW_ROOT)/flow/partition/write_views.tcl $(FLOW_ROOT)/flow/common/liberty_views.tcl $(PART_SDC)
 
 .PHONY: part-stamp-always
 

@@ -5,9 +5,10 @@
 # The view is written from the committed SDC without port drivers, because
 # write_timing_model would fold the clock driver into every arc. One session
 # holds one corner, since with several loaded every view gets the slow
-# clock-to-output.
+# clock-to-output. flow/common/liberty_views.tcl writes the arcs.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PART_DIR)/../common/liberty_views.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
 set corner $::env(CORNERS)
@@ -41,7 +42,7 @@ if {!$routed} {
 
 set ::env(BLOCK_VIEWS) 1
 set ::clock_tree_built $routed
-read_sdc $::env(PART_DIR)/dm_partition.sdc
+views::read_sdc $::env(PART_DIR)/dm_partition.sdc {set_input_delay set_output_delay set_load}
 
 # scan_en is left free in the views, so that the top times its chains
 # through the partition. Held at 0, it leaves scan_out, which the chain's
@@ -57,7 +58,7 @@ if {$routed} {
 # ------------------------------------------------------------------------------
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+views::write ${name}_$corner $views/${name}_$corner.lib {}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef

@@ -19,7 +19,7 @@ export SDC_FILE             = $(TOP_DIR)/chubut_dm.sdc
 
 # The partition is a macro here. Its RTL stays out of synthesis, which takes
 # the cell from the slow view instead.
-export PART_VIEWS          ?= $(PROJECT_ROOT)/build/flow/partition/abstract
+export PART_VIEWS          ?= $(PROJECT_ROOT)/build/flow/partition/views
 export ADDITIONAL_LEFS      = $(PART_VIEWS)/dm_partition.lef
 export ADDITIONAL_LIBS      = $(PART_VIEWS)/dm_partition_slow.lib
 export BLOCK_SLOW_VIEWS     = $(PART_VIEWS)/dm_partition_slow.lib

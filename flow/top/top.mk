@@ -29,12 +29,13 @@ TOP_SETTINGS_ORDER = $(FLOW_ROOT)/flow/common/asap7.mk $(TOP_CONFIG)
 TOP_STAMPS      = $(TOP_WORK)/stamps
 
 # Synthesis and the floorplan take the partition's size and pins from its
-# LEF. Its timing decides the tree and the repairs after it, so the Liberty
-# views count from there.
+# LEF. Its timing steers the timing-driven placement, the tree and every
+# repair, so the Liberty views count from placement on.
 TOP_STAGE_synth     = $(TOP_RTL) $(FLOW_ROOT)/flow/top/chubut_dm.sdc $(TOP_SETTINGS) $(PART_VIEWS)/dm_partition.lef
 TOP_STAGE_floorplan = $(TOP_DIR_SCRIPTS)/partition_place.tcl $(TOP_DIR_SCRIPTS)/pins.tcl \
                       $(TOP_DIR_SCRIPTS)/pdn.tcl $(FLOW_ROOT)/flow/common/scan_swap.tcl
-TOP_STAGE_place     = $(TOP_DIR_SCRIPTS)/pre_global_place.tcl $(TOP_DIR_SCRIPTS)/scan_stitch.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl
+TOP_STAGE_place     = $(TOP_DIR_SCRIPTS)/pre_global_place.tcl $(TOP_DIR_SCRIPTS)/scan_stitch.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl \
+                      $(filter %.lib,$(PART_VIEW_FILES))
 TOP_STAGE_cts       = $(TOP_DIR_SCRIPTS)/pre_cts.tcl $(TOP_DIR_SCRIPTS)/post_cts.tcl $(TOP_DIR_SCRIPTS)/clock_balance.tcl $(filter %.lib,$(PART_VIEW_FILES))
 TOP_STAGE_grt       =
 TOP_STAGE_route     =

@@ -7,6 +7,7 @@
 # no partition view, so that one is read here.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(TOP_DIR)/../common/liberty_views.tcl
 
 set corner $::env(CORNERS)
 set name   $::env(DESIGN_NAME)
@@ -33,32 +34,22 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The top SDC sets its input drivers and output loads whatever the caller, so
-# set_driving_cell and set_load are skipped while it is read. A driver on clk
-# would be folded into every arc of the model. The SDC times the design to
-# find the mean register arrival, and a load present then stays on the
-# output nets, so the model's output tables would count it twice. The flow's setting that frees scan_en and test_mode is dropped,
-# so the SDC holds both at 0.
+# The top SDC sets its input drivers and output loads whatever the caller,
+# so set_driving_cell and set_load are skipped while it is read, and so are
+# the port delays (flow/common/liberty_views.tcl). The flow's setting that
+# frees scan_en and test_mode is dropped, so the SDC holds both at 0.
 set ::clock_tree_built 1
 unset -nocomplain ::env(FLOW_SCAN_PATHS_TIMED)
-
-foreach command {set_driving_cell set_load} {
-  rename ::$command ::views_$command
-  proc ::$command {args} {}
-}
-read_sdc $::env(TOP_DIR)/chubut_dm.sdc
-foreach command {set_driving_cell set_load} {
-  rename ::$command ""
-  rename ::views_$command ::$command
-}
+views::read_sdc $::env(TOP_DIR)/chubut_dm.sdc {set_driving_cell set_load set_input_delay set_output_delay}
 
 # scan_en is left free, as in the partition's views, because the gate that
 # holds scan_out low outside shift would leave scan_out with no arc.
 unset_case_analysis [get_ports scan_en]
 
-# write_timing_model gives arcs only to clocks that enter at a port, so the
-# AXI ports would have none. axi_clk is removed and its registers are timed
-# from clk through the gate, which leaves the model's s_axi_* arcs on clk.
+# A view's arcs count from its clock pin, so the AXI ports' arcs are given on
+# clk: axi_clk is removed and its registers are timed from clk through the
+# gate. The chip gives those arcs the AXI clock's two-cycle relation by
+# multicycle paths (integration notes, Section 6).
 delete_generated_clock [get_clocks axi_clk]
 set_propagated_clock [all_clocks]
 
@@ -66,8 +57,14 @@ set_propagated_clock [all_clocks]
 # Views
 # ------------------------------------------------------------------------------
 
+# The resets enter two-flop synchronizers asynchronously. The SDC bounds
+# them by a maximum delay without clock latency, which a check counted from
+# the clock pin cannot give, so they have no arc.
+set reset_reason "asynchronous reset into a two-flop synchronizer, bounded by the SDC's\
+  set_max_delay -ignore_clock_latency, which no check from clk can express"
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+views::write ${name}_$corner $views/${name}_$corner.lib \
+  [dict create core_rst_n $reset_reason axi_rst_n $reset_reason]
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef

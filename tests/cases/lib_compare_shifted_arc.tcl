@@ -9,12 +9,14 @@ set channel [open $::env(GOOD_LIB)]
 set lines   [split [read $channel] \n]
 close $channel
 
-# The pin has one arc, from clk. Only its delay tables move, so its slew
-# tables and every other pin stay as written.
+# The pin has its arcs from clk, a late and an early group. Only their delay
+# tables move, so their slew tables and every other pin stay as written. A
+# table's values run from its values line to the line that ends in ");".
 set opening "    pin(\"$pin\") \{"
 set closing "    \}"
 set inside  0
 set table   ""
+set values  0
 set shifted 0
 set output  {}
 foreach line $lines {
@@ -23,16 +25,28 @@ foreach line $lines {
   } elseif {$inside && $line eq $closing} {
     set inside 0
   }
-  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
-  if {$inside && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
-    set moved [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}]
-    set line  "$head[join $moved ,]$tail"
+  if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    set values 0
+  }
+  if {$inside && $table in {cell_rise cell_fall} && [regexp {^\s*values\(} $line]} {
+    set values 1
     incr shifted
+  }
+  if {$values} {
+    set last [regexp {\);$} $line]
+    set moved ""
+    set rest  $line
+    while {[regexp {^([^"]*)"([^"]*)"(.*)$} $rest -> head row rest]} {
+      set row [join [lmap value [split $row ,] {format %.5f [expr {[string trim $value] + $shift}]}] ", "]
+      append moved "$head\"$row\""
+    }
+    set line "$moved$rest"
+    if {$last} { set values 0 }
   }
   lappend output $line
 }
-if {$shifted != 2} {
-  puts "FAIL: $shifted delay tables of the clk arc to $pin shifted, not 2"
+if {$shifted != 4} {
+  puts "FAIL: $shifted delay tables of the clk arcs to $pin shifted, not 4"
   exit 1
 }
 
