@@ -158,7 +158,13 @@ Liberty files of its corner with the SRAM's typical view, the partition
 netlist, then the top netlist, and links ``chubut_dm``. It reads the top's
 SPEF and the partition's SPEF once for every copy (``read_spef -path
 u_part_w1`` and so on), the top's SDC of that mode, and propagates every
-clock. The SRAM copies get the 10% derate of the partition's own
+clock. In ``shift`` ``test_mode`` holds the AXI clock gate's test enable at
+1, and OpenSTA passes no clock edge through a gate whose enable is held, so
+that enable alone is set to 0 for timing and the edge passes with the
+gate's own delay, as in ``func`` (``scripts/axi_clock_latency.tcl``). Until
+release 1.1 the AXI clock was given a source latency of the clock's arrival
+at the gate plus the gate's delay instead, which read 33 ps short of the
+propagated arrival at SS (release_1_1, Section 3). The SRAM copies get the 10% derate of the partition's own
 constraints, because the SRAM has a typical view only. The slow corner is
 checked for setup and hold, the fast corner for hold.
 
@@ -197,18 +203,70 @@ its pins no limit. The pins are listed in
 --------------------
 
 ``make lib-compare`` (``scripts/lib_compare.tcl``) compares the top's
-Liberty view with flat timing at SS and FF. The flat session loads the
-design as in Section 5, and a second session loads the view in a wrapper
-with a port of the same name for every pin. Both read the top SDC in
-``func`` without drivers, with ``scan_en`` free, and with every port delay at
-0 ps on ``clk``, because the model's arcs count from the clock pin and the
-SDC's delays from the mean register arrival. The AXI clock is removed on the
-model side, since the model has no clock gate to carry it. The worst setup
-and hold slack of every port are compared, and the check fails on a
-difference of more than 5 ps, on a port with an arc on one side only, and
-on a missing file or an unread line. The view comes from ``make handoff``,
-so the check is not in ``make checks``. ``make lib-compare-bad`` shifts the
-``clk`` to ``pl_out_valid`` arc by 100 ps in a copy of the view and must fail.
+Liberty view with flat timing over both levels, in ``func`` and ``shift`` at
+SS and FF, four runs of two sessions each. The flat session loads the design
+as in Section 5, and the second loads the view in a wrapper with a port of
+the same name for every pin. Both read the top SDC of the mode without
+drivers, with ``scan_en`` free, and with every port delay at 0 ps, because
+the view's arcs count from the clock pin and the SDC's delays from the mean
+register arrival. The SDC's derates stay on both sides, so the view is
+compared on the convention of the integration notes, Section 6: the reader
+derates the view's delay arcs by 5%, and its check arcs carry the block's
+derate. Clock reconvergence credit is off on both sides, since a port path
+shares no clock path with the block and OpenSTA would still credit the AXI
+ports with the path up to the AXI clock gate on the flat side.
+
+In ``func`` the AXI ports count from ``axi_clk`` on the flat side, with its
+source latency up to the gate left out (``-source_latency_included``),
+since the chip's AXI clock edges lie on ``clk``'s at the clock port. On the
+view's side, which has no AXI clock, they count from ``clk`` with the
+multicycle paths of the integration notes, Section 6 (setup 2, hold 1),
+which the check thereby tests. In ``shift`` only the scan ports are
+compared, and the AXI clock gate's test enable is set to 0 for timing on the
+flat side, so that the clock edge passes the gate as in ``func``
+(``scripts/axi_clock_latency.tcl``).
+
+The worst setup and hold slack of every port are compared, and the check
+fails on a difference of more than 5 ps, on a port with an arc on one side
+only, and on a missing file or an unread line. A port that the view gives no
+arc must say why in the view (a ``/* no arc: ... */`` line in its pin group),
+must have no ``timing`` group there and must have a path on the flat side;
+the report names it with its reason and its flat slack. Held and open ports
+are listed as not timed. The tables are written to
+``build/checks/lib_compare/MODE_CORNER_table.txt`` and copied into the
+hand-off. The view comes from ``make handoff``, which runs this check after
+the views and stops when it fails, so the check is not in ``make checks``.
+``make lib-compare-bad`` must fail on two bad views (Section 7).
+
+5.3 Partition timing view
+-------------------------
+
+``make part-compare`` (``scripts/part_compare.tcl``) compares the
+partition's Liberty view where the top's sign-off uses it: at every pin of
+the eight copies, in ``func`` and ``shift`` at SS and FF. The flat session
+loads the design as in Section 5. The second loads the top netlist with the
+copies as view cells, as the sign-off command does. Both read the top SDC of
+the mode with ideal clocks while it is read, so that port delays count from
+the clock edge on both sides, and then propagate the clocks. The flat side
+gives the SRAM copies their doubled derate, and in ``shift`` both sides pass
+the AXI clock through its gate as in Section 5.2.
+
+At each pin the worst setup and hold slack of the paths through it are
+compared. On the flat side a pin of a copy is hierarchical and has no slack
+of its own, so the worst is taken over the leaf loads behind it: inside the
+copy for an input, outside it (ports included) for an output. OpenSTA's
+slack at a pin that is no endpoint counts the largest reconvergence credit
+of any path through it rather than the path's own, which read up to 46 ps
+apart from the worst path through the pin, so the credit is off on both
+sides. That also drops the credit that the flat side gives a path leaving a
+copy and coming back into it, which no view can give. A pin that the mode
+holds is not timed; an output that the mode holds flat (``scan_out`` in
+``func``) keeps its clock arc in the view, which cannot know the mode, and
+is listed as such. The check fails on a difference of more than 5 ps, on a
+path on one side only, on a pin classed differently by the two sides and on
+a missing file or unread line. The tables are written to
+``build/checks/part_compare/MODE_CORNER_table.txt``. ``make
+part-compare-bad`` must fail on a bad view (Section 7).
 
 5.1 Port budgets
 ----------------
@@ -287,6 +345,12 @@ Flat limits    ``flat_timing_slew.sdc``            A 20 ps transition limit on t
 Timing model   ``lib_compare_shifted_arc.tcl``     ``clk`` to ``pl_out_valid``      ``pl_out_valid`` setup moved  ``lib-compare-bad``
                                                    100 ps later in a copy of the    by more than 100 ps
                                                    SS view
+Timing model   ``lib_compare_late_hold.tcl``       Every early table of the SS      ``pl_out_data[*]`` hold       ``lib-compare-bad``
+                                                   view given the late table's      optimistic by more than
+                                                   values                           10 ps
+Partition      ``lib_compare_late_hold.tcl``       The same, in a copy of the       ``seq_data[*]`` hold          ``part-compare-bad``
+view                                               partition's FF view              optimistic by more than
+                                                                                    10 ps
 Scan shift     ``scan_broken_chain.v``             16 chains through eight small    Chain 5 broken at             ``scan-shift-bad``
                                                    partitions, the first flop of    ``scan_in[5]``
                                                    chain 5 tied off

@@ -10,7 +10,7 @@ Release 1.0 from a clean clone
 1 Run
 =====
 
-``make signoff`` ran in a fresh clone of 128f628 (tag ``v1.0``) with an empty
+``make signoff`` ran in a fresh clone of 128f628 (release 1.0) with an empty
 build folder, from 01:57 to 04:07 (2 h 10 min wall time, 16.7 GB resident at
 most), with 8 threads for the partition and 10 for the top. The partition and
 its views took 24 minutes, the top to GDS 60 minutes and its ECO stage 4. The

@@ -248,12 +248,15 @@ if {$mode eq "func"} {
     set_input_delay  0 -clock axi_clk -source_latency_included $axi_inputs
     set_output_delay 0 -clock axi_clk -source_latency_included $axi_outputs
   } else {
+    # The lines of the integration notes, Section 6.4, on the view's pins.
     set_input_delay  0 -clock clk $axi_inputs
     set_output_delay 0 -clock clk $axi_outputs
-    set_multicycle_path 2 -setup -from $axi_inputs
-    set_multicycle_path 1 -hold  -from $axi_inputs
-    set_multicycle_path 2 -setup -to   $axi_outputs
-    set_multicycle_path 1 -hold  -to   $axi_outputs
+    set view_inputs  [get_pins -filter "direction == input"  u_model/$axi_pattern]
+    set view_outputs [get_pins -filter "direction == output" u_model/$axi_pattern]
+    set_multicycle_path 2 -setup -to      $view_inputs
+    set_multicycle_path 1 -hold  -to      $view_inputs
+    set_multicycle_path 2 -setup -through $view_outputs
+    set_multicycle_path 1 -hold  -through $view_outputs
   }
 }
 
@@ -405,6 +408,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set not_compared {}
+set not_compared_groups {}
 set no_arc_rows  {}
 
 foreach name [lsort -dictionary [dict keys $flat]] {
@@ -447,6 +451,8 @@ foreach name $ports {
   }
   if {$mode eq "shift" && ![string match $scan_pattern $name]} {
     lappend not_compared $name
+    regsub {\[[0-9]+\]$} $name {[*]} group_name
+    dict set not_compared_groups $group_name 1
     continue
   }
   # A port without arc must have its reason in the model and a path on the
@@ -554,7 +560,7 @@ dict for {name slacks} $no_arc_rows {
   lappend table "no arc: $name, flat setup [slack_text $setup] hold [slack_text $hold]: [dict get $no_arc $name]"
 }
 if {[llength $not_compared]} {
-  lappend table "not compared in shift: [join $not_compared {, }]"
+  lappend table "not compared in shift ([llength $not_compared] ports): [join [lsort -dictionary [dict keys $not_compared_groups]] {, }]"
 }
 lappend table "not timed: [join $untimed {, }]"
 lappend table [format "worst difference %+.1f ps (%s), tolerance %.1f ps" $worst_difference $worst_port $tolerance]
