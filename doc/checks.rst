@@ -405,25 +405,30 @@ output. All 21,125 scan flops of the design lie on no chain.
 -------------------
 
 ``make -k checks check-floorplan-part transit top-clock-report`` ran inside
-``make signoff`` of the release run (release_run), in a clean checkout of
-128f628, on its final databases with their SPEF. The results are given in
-the following table. They are those of the same checks on the databases of
-clean_run_second, which release_run rebuilt with the same checksums, and
-the flat timing reports and ``boundary.txt`` of the two runs are the same.
+``make signoff`` of release 1.1 (release_1_1), in a clean checkout of
+dbfe21d, on its final databases with their SPEF. The partition's database
+is that of release 1.0; the top was rebuilt from the partition's new views.
+The view comparisons ran after it in the same checkout (``make handoff``,
+which runs ``make lib-compare``, and ``make part-compare``). The results are
+given in the following table.
 
 ====================  ==========================================================  ======
 Check                 Figure                                                      Result
 ====================  ==========================================================  ======
 Reset, netlists       0 failing samples after each reset alone and both together  PASS
-SLVT share            5.77% overall, partition 5.59%, top 7.17%                   PASS
-Clock slew            partition 46.1 ps at SS and FF, top 53.4 ps at SS and       PASS
-                      50.5 ps at FF, in both modes, against 60 ps
-Flat timing, func     setup +25.0 ps at SS, hold +29.7 ps at SS, +6.2 ps at FF    PASS
-Flat timing, shift    hold +29.7 ps at SS, +6.2 ps at FF                          PASS
+SLVT share            5.77% overall, partition 5.59%, top 7.15%                   PASS
+Clock slew            partition 46.1 ps at SS and FF, top 52.4 ps at SS and       PASS
+                      50.9 ps at FF, in both modes, against 60 ps
+Flat timing, func     setup +28.9 ps at SS, hold +30.6 ps at SS, +6.2 ps at FF    PASS
+Flat timing, shift    hold +30.6 ps at SS, +6.2 ps at FF                          PASS
 Flat limits           0 pins over their transition or load limit, every run       PASS
 Scan shift            16 of 16 chains, longest 1,321 flops                        PASS
 Port budgets          0 differences                                               PASS
 Utilization           56.0% of the partition's rows, against 54% + 2 points       PASS
+Top timing view       worst 2.0 ps at SS, 1.4 ps at FF in ``func``, 2.0 / 1.3 ps  PASS
+                      in ``shift``
+Partition timing      worst setup -37.4 / +28.2 ps, hold +30.2 / +15.7 ps (SS /   FAIL
+view                  FF), both modes, at 8 of 58 pin groups (listed miss)
 ====================  ==========================================================  ======
 
 The worst boundary rows of ``boundary.txt`` are given in the following
@@ -433,10 +438,10 @@ table. Every instance has one abstract and no variant.
 Instance       Direction  Corner  Mode   Setup      Hold
 =============  =========  ======  =====  =========  ========
 every copy     internal   fast    both   ..         +6.2 ps
-``u_part_e3``  out        fast    both   ..         +10.9 ps
-``u_part_e2``  in         fast    both   ..         +25.4 ps
-top            internal   slow    func   +25.0 ps   +29.7 ps
-``u_part_e1``  in         slow    func   +133.7 ps  +63.4 ps
+``u_part_w1``  in         fast    both   ..         +17.0 ps
+``u_part_w3``  out        fast    shift  ..         +23.7 ps
+top            internal   slow    func   +28.9 ps   +31.1 ps
+``u_part_e1``  in         slow    func   +127.9 ps  +33.0 ps
 =============  =========  ======  =====  =========  ========
 
 The first flat run of the final databases of partition_route_sixth and

@@ -281,7 +281,14 @@ reset synchronizer included (``signoff run signoff/dm_partition.toml --only
 bench,mutants,coverage,gatesim``, which passes all four checks and runs the
 gate-level check 22 of 22). ``signoff run signoff/dm_partition.toml
 --release`` at ``d444396``, which holds this run, gives SIGNOFF PASS on the
-release databases and leaves the same four survivors as before it. At a release only the top-level testbench counts, and four
+release databases and leaves the same four survivors as before it. At
+release 1.1 (dbfe21d, release_1_1) it gives SIGNOFF PASS again and leaves a
+fifth, mutant 93: the same fault as the second row in the other engine's
+dematcher input queue (a write to a full ``didx`` queue not dropped). The
+normal run of the same commit sets that mutant aside by the sign-off
+command's rule and draws another, and the runs at ``d444396`` did not list
+it. Why it is drawn and counted at this release and not at the earlier one
+was not traced. At a release only the top-level testbench counts, and these
 mutants survive. They are listed in the following table.
 
 ==============================================  ===========  ==========================================================
@@ -292,6 +299,8 @@ level-0 step                                                 skipped. Each copy 
                                                              rate that the power figure of Section 9 assumes
 A write to a full matcher input queue not       caught       The spine never writes a full queue (interface
 dropped                                                      specification, Section 6.3)
+A write to a full dematcher input queue not     set aside    As above
+dropped (release 1.1 only)
 A pointer output register (``didx_wptr``)       caught       The minimum core reset holds the partition logic in
 without reset                                                reset for at least three edges (specification,
                                                              Section 6.3), and the register is overwritten then

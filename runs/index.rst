@@ -43,6 +43,7 @@ top_eco_trial               ECO          +18.2       0         +7.0             
 clean_run_first             both levels  +104.8      0         +3.9        0         0      2,025       9ee4568
 clean_run_second            both levels  +32.6       0         +7.3        0         0      2,099       a832981
 release_run                 both levels  +32.6       0         +7.3        0         0      2,099       128f628
+release_1_1                 both levels  +43.5       0         +10.3       0         0      2,101       dbfe21d
 ==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records

@@ -110,5 +110,5 @@ right: its hold was +6.2 ps at FF.
 4 Commits
 =========
 
-The new views and checks are in the commit after 98fe089
-(release_1_1, Section 1).
+The views and checks traced here are those of release 1.0 (128f628). The
+new views and checks are in dbfe21d, release 1.1 (release_1_1).

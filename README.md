@@ -11,20 +11,22 @@ and two dematcher engines with their own table copies in 16 SRAM macros
 
 ![Routed top level](runs/img/top_6_final.png)
 
-**Status: signed off, release 1.0 (commit 128f628, tag `v1.0`).** One
-`make signoff` from a clean checkout of 128f628 with an empty build folder
-(release_run, 2 h 10 min) gave SIGNOFF PASS on the partition (28 checks) and
-the top (29 checks), and every own check passed. `signoff run --release` then
-gave SIGNOFF PASS on both levels in the same checkout, and `make handoff`
-built the 30 hand-off views from its databases. The run rebuilt the
-databases of clean_run_second with the same checksums, so its figures are
-those recorded in `runs/signoff.csv`. `signoff/pending` is empty.
+**Status: signed off, release 1.1 (commit dbfe21d).** One `make signoff`
+from a clean checkout of dbfe21d with an empty build folder (release_1_1,
+3 h 0 min) gave SIGNOFF PASS on the partition (28 checks) and the top (29
+checks), and every own check passed. `signoff run --release` then gave
+SIGNOFF PASS on both levels in the same checkout, and `make handoff` built
+the 34 hand-off views, running `make lib-compare` inside it, which passes:
+the top's timing view agrees with flat timing over both levels within
+2.0 ps at SS and 1.4 ps at FF. Release 1.1 rewrites the timing views of both
+levels (integration notes, Section 6) and rebuilds the top from the
+partition's new view; the partition's database is that of release 1.0. The
+commits after dbfe21d renew `runs/signoff.csv` from the release run and
+change the comparison script's AXI lines and documents only. `signoff/pending`
+is empty.
 
-The commits after the release add the testbench run `+test=test_mode`
-(d444396), which catches one more mutant, make the partition's stage stamps
-hold content only (513c848), and change documents and run records. The
-release runs of the sign-off command at those commits are in release_run,
-Section 5.
+Releases are named by their commit; a clone of the repository carries no
+tags.
 
 The RTL is frozen at f83a9e8. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
@@ -37,28 +39,30 @@ typical timing view only and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_run (databases as partition_route_sixth) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_run |
-| Setup at SS, partition | WNS >= 0 at 1.25 ns | +116.4 ps | release_run |
-| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +6.2 ps in both modes | release_run |
-| Setup at SS, top | WNS >= 0 | +32.6 ps | release_run |
-| Hold, top, SS / FF | >= 0 | +29.7 / +7.3 ps in both modes | release_run |
-| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +25.0 ps, hold +29.7 ps SS and +6.2 ps FF; shift hold +29.7 ps SS and +6.2 ps FF | `make flat-timing`, release_run |
-| Transition limit (sign-off, and own check behind the partition pins) | 320 ps at every pin, SS | worst 281.7 ps at SS; 0 pins over in flat timing | release_run |
-| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 10.6 ps at SS, 24.1 ps at FF | `make top-clock-report`, release_run |
-| Clock pin slew (sign-off) | 60 ps | partition 17.5 ps, top 31.0 ps | release_run |
-| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 46.1 / 46.1 ps, top 53.4 / 50.5 ps | `make clock-slew`, release_run |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_1 (database as partition_route_sixth) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_1 |
+| Setup at SS, partition | WNS >= 0 at 1.25 ns | +116.4 ps | release_1_1 |
+| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +6.2 ps in both modes | release_1_1 |
+| Setup at SS, top | WNS >= 0 | +43.5 ps | release_1_1 |
+| Hold, top, SS / FF | >= 0 | +30.3 / +10.3 ps in both modes, read with the partition views' early arcs | release_1_1 |
+| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +28.9 ps, hold +30.6 ps SS and +6.2 ps FF; shift hold +30.6 ps SS and +6.2 ps FF | `make flat-timing`, release_1_1 |
+| Transition limit (sign-off, and own check behind the partition pins) | 320 ps at every pin, SS | sign-off electrical check passes; 0 pins over in flat timing | release_1_1 |
+| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 18.6 ps at SS, 21.6 ps at FF | `make top-clock-report`, release_1_1 |
+| Clock pin slew (sign-off) | 60 ps | partition 17.5 ps, top 31.3 ps | release_1_1 |
+| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 46.1 / 46.1 ps, top 52.4 / 50.9 ps | `make clock-slew`, release_1_1 |
 | Throughput, matcher and dematcher | >= 12.8 G amplitudes/s | 12.800 and 12.800 | bench test=workload |
-| Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim, release_run |
-| Mutants | 26 of 30, 14 of 20 in control | release bars: partition 28 of 30 and 18 of 20, top 28 of 30 and 18 of 20; top 29 of 30 with `+test=test_mode` on main | sign-off mutants, release_run (Section 5 for main) |
-| Coverage | 90% of lines and branches | at the release, by the top-level testbench alone: partition 100% and 98.7%, top 100% and 99.3%; partition branches 100% with `+test=test_mode` | sign-off coverage, release_run |
+| Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim, release_1_1 |
+| Mutants | 26 of 30, 14 of 20 in control | release bars: partition 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | sign-off mutants, release_1_1 |
+| Coverage | 90% of lines and branches | at the release, by the top-level testbench alone: partition 100% and 100%, top 100% and 99.7% | sign-off coverage, release_1_1 |
 | Transit, port register to partition register and back | at most 5 cycles | 3 to 4 | `make transit` |
-| Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 56.0% on the final database (2,323 of 4,149 um2) | release_run |
-| SLVT share (own check) | at most 32% of cells | 5.77% overall, partition 5.59%, top 7.17% | `make slvt-share`, release_run |
-| Static IR drop | 1% partition, 2% top (3% shared) | 0.65% partition, 1.75% top | sign-off ir, release_run |
-| Power from the workload | recorded | 12.88 mW a partition, 108.0 mW for the block | sign-off power, release_run |
+| Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 56.0% on the final database (2,323 of 4,149 um2) | release_1_1 |
+| SLVT share (own check) | at most 32% of cells | 5.77% overall, partition 5.59%, top 7.15% | `make slvt-share`, release_1_1 |
+| Static IR drop | 1% partition, 2% top (3% shared) | 0.65% partition, 1.75% top | sign-off ir, release_1_1 |
+| Power from the workload | recorded | 12.88 mW a partition, 107.9 mW for the block | sign-off power, release_1_1 |
 | DRC and LVS | clean | both levels pass (the top's deck on a sample of windows) | sign-off drc, lvs |
-| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, longest 1,321 flops, 21,125 scan flops | `make scan-shift`, release_run |
+| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, longest 1,321 flops, 21,125 scan flops | `make scan-shift`, release_1_1 |
+| Top timing view against flat timing (own check) | every arc within 5 ps, setup and hold, SS and FF, `func` and the scan ports in `shift` | worst 2.0 ps at SS, 1.4 ps at FF in `func`; 2.0 / 1.3 ps in `shift` | `make lib-compare`, release_1_1 |
+| Partition timing view against flat timing at the eight copies (own check) | the same, at every pin | FAIL as a listed miss: worst setup -37.4 / +28.2 ps, hold +30.2 / +15.7 ps (SS / FF), at 8 of 58 pin groups | `make part-compare`, release_1_1 |
 | Four-state reset check (own check) | no control output unknown | 0 failures on both final netlists | `make reset-xcheck-netlist` |
 | Partition port budgets (own check) | SDC, sign-off configuration and specification agree | 0 differences | `make budget-check` |
 | Channels between partitions (own check) | at most 10 um | 9.18 um | `make check-floorplan` |
@@ -80,31 +84,37 @@ the top.
 
 ## Open points
 
-- The top's setup margin is +32.6 ps at SS, on `axi_clk_en` into the AXI
-  clock gate. The path lost 72 ps to the transition limit, because its
-  240 um wire to the gate now has four buffers on nets that the router put
-  on M2 (release_run, Section 4). No fix was tried.
-- The top's Liberty view differs from flat timing beyond the 5 ps of
-  `make lib-compare` (integration notes, Section 6): its input checks carry
-  no OCV, output hold uses the late clock-to-output table, and the reset
-  and scan ports differ. The check fails on the released view, as a listed
-  miss.
+- The partition's timing view differs from flat timing beyond the 5 ps of
+  `make part-compare` at 8 of its 58 pin groups (release_1_1, Section 3.2;
+  integration notes, Section 6.5), which fails as a listed miss. The worst
+  are `idx_data[*]`, -37.4 ps for setup and +30.2 ps for hold at SS, where
+  input buffers sit up to 22.2 fF of wire inside the partition and the view
+  lumps that wire at the pin, and `didx_valid` of `u_part_e4`, +28.2 ps for
+  setup at FF. The top's view, which the chip reads, agrees within 2.0 ps,
+  and flat timing covers these paths of the top.
+- The top's setup margin is +43.5 ps at SS, still on `axi_clk_en` into the
+  AXI clock gate, whose 240 um wire lost 72 ps to the transition limit in
+  release 1.0 (release_run, Section 4). No fix was tried.
 - Partition utilization stands exactly at its limit (55.99%).
 - The top's scan chains are not regrouped by clock leaf, as the
-  partition's are, so the top carries many hold buffers on scan inputs
-  (1,517 of 3,533 on the release database).
+  partition's are, so the top carries many hold buffers on scan inputs.
 - The post-route ECO stage found nothing to repair on the release top and
   copied it; its one repair so far was on a copy of the third route
   (runs/top_eco_trial.rst).
 - Mutants that survive at the release bars, with the reason that no run of
   the top-level testbench reaches them, are listed in the verification
-  description, Section 5: three at the top on main, four in the partition.
+  description, Section 5: three at the top, five in the partition, one of
+  which (93) the earlier release runs did not list.
+- The timing views carry their early arcs as a second, conditional arc;
+  only OpenSTA and OpenROAD were tried as readers (integration notes,
+  Section 6.1). The TT views are compared by no check.
 
 ## Release record
 
 | Version | Commit | Sign-off | Open |
 |---|---|---|---|
-| 1.0 | 128f628 | `make signoff` from a clean checkout: SIGNOFF PASS on both levels and every own check passes; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 30 files (release_run) | the points above |
+| 1.0 | 128f628 | `make signoff` from a clean checkout: SIGNOFF PASS on both levels and every own check passes; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 30 files (release_run) | the top's timing view differs from flat timing (`make lib-compare` fails, 52 differences at each corner), and the points that stay open above |
+| 1.1 | dbfe21d | `make signoff` from a clean checkout: SIGNOFF PASS on both levels and every own check passes; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 34 files with `make lib-compare` passing in it; timing views of both levels rewritten (release_1_1) | the points above |
 
 ## Test command
 
@@ -122,9 +132,9 @@ partition's views, runs the top's ECO stage, then the sign-off command on
 each level and the project's own checks. The partition runs at 8 threads
 and the top at 10 (`PART_THREADS`, `TOP_THREADS`), the counts of the
 recorded runs, since placement and routing repeat exactly only at a fixed
-count. It took 2 h 10 min in release_run and runs outside CI. `make handoff`
-then collects the views for chip integration into
-`build/handoff`, with a manifest of checksums (integration notes, Section 6).
+count. It took 2 h 10 min in release_run, and 3 h 0 min in release_1_1 with other runs beside it, and runs outside CI. `make handoff`
+then writes the top's views, runs `make lib-compare`, stops if it fails, and collects the views for chip integration into
+`build/handoff`, with a manifest of checksums (integration notes, Section 6). `make part-compare` compares the partition's view at the top.
 
 ## Tools
 
