@@ -34,12 +34,14 @@ SLVT share       ``slvt_share.tcl``            ``slvt-share``              OpenR
 Clock slew       ``clock_slew.tcl``            ``clock-slew``              OpenROAD
 Flat timing      ``flat_timing.tcl``           ``flat-timing``             OpenSTA
 Timing model     ``lib_compare.tcl``           ``lib-compare``             OpenSTA
+Partition view   ``part_compare.tcl``          ``part-compare``            OpenSTA
 Scan shift       ``scan_shift.py``             ``scan-shift``              Python, Icarus
 Port budgets     ``budget_check.py``           ``budget-check``            Python
 ===============  ============================  ==========================  ===============
 
-``make checks`` runs every check on the final databases (``6_final.odb`` and
-``6_final.spef`` of both levels). ``make checks CHECKS_STAGE=3_place`` runs
+``make checks`` runs every check but the two view comparisons on the final
+databases (``6_final.odb`` and ``6_final.spef`` of both levels); ``make
+handoff`` runs ``lib-compare``, and ``part-compare`` runs on its own. ``make checks CHECKS_STAGE=3_place`` runs
 the same scripts on the placed databases, whose figures are not sign-off
 figures. Netlists are written from the same databases by OpenROAD, without
 fill, decap and tap cells, into ``build/checks/netlists``. ``make checks-bad``
