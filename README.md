@@ -28,6 +28,17 @@ is empty.
 Releases are named by their commit; a clone of the repository carries no
 tags.
 
+Closed in release 1.1: the top's Liberty views, which release 1.0 handed off
+with `make lib-compare` failing, now agree with flat timing over both levels
+(release_1_1, Section 3.1; worst difference, view minus flat, SS / FF):
+outputs setup +1.5 / +1.4 ps and hold -1.2 / -1.2 ps; inputs 0.0 ps for both
+checks; AXI outputs +1.4 / +1.3 and -1.2 / -1.2 ps and AXI inputs 0.0 ps,
+with the multicycle lines of the integration notes, Section 6.4; `scan_in`
++2.0 / +1.3 and -1.4 / -1.0 ps, `scan_out` +0.7 / +0.7 and -0.7 / -0.6 ps and
+`scan_en` setup +1.9 / +1.3 ps, in `func` and in `shift`. The resets have no
+arc, for the reason that the notes, Section 6.3, give with the SDC lines the
+chip applies.
+
 The RTL is frozen at f83a9e8. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
 
