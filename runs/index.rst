@@ -44,6 +44,7 @@ clean_run_first             both levels  +104.8      0         +3.9        0    
 clean_run_second            both levels  +32.6       0         +7.3        0         0      2,099       a832981
 release_run                 both levels  +32.6       0         +7.3        0         0      2,099       128f628
 release_1_1                 both levels  +43.5       0         +10.3       0         0      2,101       dbfe21d
+partition_view_trace        both levels  +43.7       0         +7.7        0         0      2,117       bec9c92
 ==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records

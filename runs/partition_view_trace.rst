@@ -11,13 +11,14 @@ Partition view against flat timing
 =====
 
 This record traces the pin groups at which ``make part-compare`` failed on
-release 1.1 (release_1_1, Section 3.2) to their causes. Every run here used
-the release 1.1 databases of both levels, read in ``sta`` as the comparison
-reads them, and compared worst paths through single pins of the copies
-(``report_checks`` and ``report_dcalc``, flat and with the view). Views were
-written from the routed partition with the writer of each commit named, one
-corner to a session. Differences are view minus flat, in ps: positive is
-optimistic.
+release 1.1 (release_1_1, Section 3.2) to their causes. The runs of Sections
+2 and 3 used the release 1.1 databases of both levels, read in ``sta`` as
+the comparison reads them, and compared worst paths through single pins of
+the copies (``report_checks`` and ``report_dcalc``, flat and with the view).
+Section 4 rebuilds both levels at commit bec9c92, which changed the view
+writer and the top's SDC, and was reverted after it. Views were written from
+the routed partition with the writer of each commit named, one corner to a
+session. Differences are view minus flat, in ps: positive is optimistic.
 
 At release 1.1 the failing groups were these.
 
@@ -122,16 +123,17 @@ flat and 150.6 ps with the view at FF, which makes that gate 3.7 ps faster.
 It is the split of the slew at the pin of Section 2.3, with a short wire
 inside, and a buffer at the pin does not remove it.
 
-3 Result
-========
+3 Views at the release 1.1 databases
+====================================
 
 The views of bec9c92 (a) and, as a scratch trial outside the flow, the same
 views of a partition whose six buffers of Section 2.3 had been moved beside
-their pins (b) gave the following worst differences. For (b) the six buffers
-were placed 1.2 to 2.8 um from their pins with every other cell locked, the
-12 nets on them were routed again (0 violations), and the partition was
-extracted again. That layout was neither signed off nor kept, and its
-script is not in the repository.
+their pins (b) were compared at the release 1.1 databases. For (b) the six
+buffers were placed 1.2 to 2.8 um from their pins with every other cell
+locked, the 12 nets on them were routed again (0 violations), and the
+partition was extracted again. That layout was neither signed off nor kept,
+and its script is not in the repository. The worst setup / hold
+differences follow.
 
 ===============  =================  =================  =================  =================
 Run              func, SS           func, FF           shift, SS          shift, FF
@@ -144,18 +146,64 @@ the pins                            ``seq_data[8]``
                                     +6.2 setup
 ===============  =================  =================  =================  =================
 
-Figures are the worst setup / hold difference. In (a) the failing groups are
-``idx_data`` (Section 2.3) and ``didx_valid`` (+9.8 ps hold at SS, +10.6 ps
-setup at FF), and ``seq_data`` at FF (+6.2 ps). ``didx_valid`` setup fell from
-+22.6 / +28.2 ps to +2.9 / +10.6 ps and ``didx_data`` came within 5 ps. The
-top's view written with the bec9c92 writer still agrees with flat timing
-within 2.0 ps at SS and 1.3 ps at FF (``make lib-compare``, all four runs).
+In (a) the failing groups are ``idx_data`` (Section 2.3), ``didx_valid``
+(+9.8 ps hold at SS, +10.6 ps setup at FF) and ``seq_data`` at FF
+(+6.2 ps). ``didx_valid`` setup fell from +22.6 / +28.2 ps to +2.9 /
++10.6 ps and ``didx_data`` came within 5 ps. The top's view written with
+the bec9c92 writer agreed with flat timing within 2.0 ps at SS and 1.3 ps
+at FF (``make lib-compare``, all four runs).
 
-4 Open
+4 Top rebuilt from the bec9c92 views
+====================================
+
+``make signoff`` ran in a fresh clone of bec9c92 with an empty build folder
+from 13:26 to 15:18 UTC, with 8 threads for the partition and 10 for the
+top, and exited with status 2. The partition's final database has the
+SHA-256 of releases 1.0 and 1.1 (``27cb62c1...``), so its sign-off (PASS,
+28 checks) and figures are those of release_1_1. The top was rebuilt from
+placement on.
+
+=========================  ====================================================
+Step                       Result at bec9c92
+=========================  ====================================================
+Top sign-off               SIGNOFF FAIL on ``record`` alone (28 checks passed):
+                           ``exceptions: 9, recorded as 8``, the case analysis
+                           on the copies' ``scan_out`` pins; setup +43.7 ps,
+                           hold +7.7 ps, 107.99 mW, cell area 2,117 um2
+Flat timing                func setup +40.5 ps, hold +29.3 / +6.2 ps (SS / FF)
+Clock slew, top            56.7 / 56.4 ps (limit 60)
+Clock balance              SS 20.3 ps, FF 31.9 ps: FAIL against 30 ps
+Scan shift, SLVT, resets   16 of 16 chains; 5.76%; 0 failures
+``make part-compare``      FAIL: ``idx_data`` -35.2 / +29.3 ps (SS), -17.3 /
+                           +16.1 ps (FF); ``seq_data[8]`` +5.1 ps setup at FF
+``make lib-compare``       PASS, 2.0 / 1.3 ps in both modes (SS / FF)
+=========================  ====================================================
+
+The clock balance is set at the clock tree stage on estimated wires, 20 ps
+early, for the shift of 16 ps (SS) and 23 ps (FF) that the second top route
+read between estimated and extracted wires. In this rebuild the hub
+registers' mean latency on the routed top came out 16.4 ps (SS) and 11.6 ps
+(FF) later than in release 1.1, while the partitions' pins moved by less
+than 5 ps, so ``u_part_w4``, the earliest copy in both builds, fell outside
+the limit at FF:
+
+::
+
+   release 1.1:  hub registers mean 379.6   u_part_w4 total 358.1   -21.6
+   bec9c92:      hub registers mean 391.2   u_part_w4 total 359.3   -31.9
+
+The rebuild therefore misses a target that release 1.1 met, and the flow
+changes of bec9c92 were reverted on the main branch. ``runs/signoff.csv``
+was not renewed. The partition comparison at the rebuilt top fails only at
+the six ports of Section 2.3 and, by 0.1 ps, at ``seq_data[8]``.
+
+5 Open
 ======
 
 The partition view agrees within 5 ps only when the partition's port
 buffers stand at their pins. That is a change of the partition's layout:
-its placement must put every port buffer beside its pin, and the partition
-and the top must then be closed and signed off again. ``seq_data[8]`` at FF
-(+6.2 ps setup, Section 2.4) would remain.
+its placement must put every port buffer beside its pin. The next rebuild
+of both levels needs, with it, the writer and SDC changes of bec9c92 and a
+clock balance that holds at both corners on the routed top, since the
+balance set before routing drifted by up to 16 ps between two builds.
+``seq_data[8]`` at FF (+5.1 to +6.2 ps setup, Section 2.4) would remain.

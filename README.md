@@ -22,8 +22,11 @@ the top's timing view agrees with flat timing over both levels within
 levels (integration notes, Section 6) and rebuilds the top from the
 partition's new view; the partition's database is that of release 1.0. The
 commits after dbfe21d renew `runs/signoff.csv` from the release run and
-change the comparison script's AXI lines and documents only. `signoff/pending`
-is empty.
+change the comparison script's AXI lines and documents only. A change of the
+view writer and of the top's SDC (bec9c92) was built once from a clean
+checkout and reverted (runs/partition_view_trace.rst, Section 4), so the
+flow and constraints on the main branch are those of dbfe21d.
+`signoff/pending` is empty.
 
 Releases are named by their commit; a clone of the repository carries no
 tags.
@@ -98,11 +101,24 @@ the top.
 - The partition's timing view differs from flat timing beyond the 5 ps of
   `make part-compare` at 8 of its 58 pin groups (release_1_1, Section 3.2;
   integration notes, Section 6.5), which fails as a listed miss. The worst
-  are `idx_data[*]`, -37.4 ps for setup and +30.2 ps for hold at SS, where
-  input buffers sit up to 22.2 fF of wire inside the partition and the view
-  lumps that wire at the pin, and `didx_valid` of `u_part_e4`, +28.2 ps for
-  setup at FF. The top's view, which the chip reads, agrees within 2.0 ps,
-  and flat timing covers these paths of the top.
+  are `idx_data[*]`, -37.4 ps for setup and +30.2 ps for hold at SS, and
+  `didx_valid` of `u_part_e4`, +28.2 ps for setup at FF. Three causes are
+  traced in runs/partition_view_trace.rst. Six port buffers stand 35 to
+  81 um inside the partition, and a Liberty pin cannot carry the wire in
+  front of them. The output tables were timed at a stale load. The
+  partitions' `scan_out` is held low in the flat netlist only. In a scratch
+  layout with those six buffers beside their pins, and with the writer and
+  SDC of bec9c92, every pin group agreed within 5 ps except `seq_data[8]`
+  of one copy at FF (+6.2 ps for setup). Closing this needs a layout change
+  of the partition (port buffers at their pins) and a rebuild of both
+  levels. The top's view, which the chip reads, agrees within 2.0 ps, and
+  flat timing covers these paths of the top.
+- The top's clock balance is set before routing on estimated wires. The
+  rebuild at bec9c92 came out 31.9 ps at FF for `u_part_w4` against the
+  30 ps limit, where release 1.1 read 21.6 ps, because the hub registers'
+  routed latency moved by 12 to 16 ps between the two builds
+  (runs/partition_view_trace.rst, Section 4). A balance made on the routed
+  top was not written.
 - The top's setup margin is +43.5 ps at SS, still on `axi_clk_en` into the
   AXI clock gate, whose 240 um wire lost 72 ps to the transition limit in
   release 1.0 (release_run, Section 4). No fix was tried.
