@@ -91,6 +91,13 @@ Port                 Buffer          Distance to the pin (um)
 ``didx_valid``       ``output273``   79.4
 ===================  ==============  ========================
 
+Twelve more input buffers stand 35 to 37 um from their pins (ten of
+``idx_data``, ``idx_engine`` and ``didx_grant``) and that of ``test_mode``
+31 um, but their pins agreed within 5 ps. Every other port's first cell,
+``clk``'s aside, is within 15 um of its pin. Each of these buffers sits beside the port register that
+it feeds or is fed by (``u_port.idx_data_q[18]`` 0.5 um from ``input141``),
+and the placer put those registers away from the pins.
+
 The view lumps the wire behind such a pin into the pin's capacitance
 (22.2 fF at ``idx_data[18]``). Flat timing sees its resistance, which
 shields the driver. At the hub's inverter that drives ``idx_data[18]`` of
