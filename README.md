@@ -24,7 +24,7 @@ partition's new view; the partition's database is that of release 1.0. The
 commits after dbfe21d renew `runs/signoff.csv` from the release run and
 change the comparison script's AXI lines and documents only. A change of the
 view writer and of the top's SDC (bec9c92) was built once from a clean
-checkout and reverted (runs/partition_view_trace.rst, Section 4), so the
+checkout and reverted (partition_view_trace, Section 4), so the
 flow and constraints on the main branch are those of dbfe21d.
 `signoff/pending` is empty.
 
@@ -103,7 +103,7 @@ the top.
   integration notes, Section 6.5), which fails as a listed miss. The worst
   are `idx_data[*]`, -37.4 ps for setup and +30.2 ps for hold at SS, and
   `didx_valid` of `u_part_e4`, +28.2 ps for setup at FF. Three causes are
-  traced in runs/partition_view_trace.rst. Six port buffers stand 35 to
+  traced in the run record partition_view_trace. Six port buffers stand 35 to
   81 um inside the partition, and a Liberty pin cannot carry the wire in
   front of them. The output tables were timed at a stale load. The
   partitions' `scan_out` is held low in the flat netlist only. In a scratch
@@ -117,7 +117,7 @@ the top.
   rebuild at bec9c92 came out 31.9 ps at FF for `u_part_w4` against the
   30 ps limit, where release 1.1 read 21.6 ps, because the hub registers'
   routed latency moved by 12 to 16 ps between the two builds
-  (runs/partition_view_trace.rst, Section 4). A balance made on the routed
+  (partition_view_trace, Section 4). A balance made on the routed
   top was not written.
 - The top's setup margin is +43.5 ps at SS, still on `axi_clk_en` into the
   AXI clock gate, whose 240 um wire lost 72 ps to the transition limit in
