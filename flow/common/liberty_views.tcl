@@ -15,6 +15,9 @@
 #     table, so that maximum analysis takes the latest path and minimum
 #     analysis the earliest, tabled by the input slew and by the load at the
 #     pin, which is timed here with the wire inside the block in front of it.
+#     The output pins carry no capacitance of their own, since that wire is
+#     in the tables already and a reader adds a driver pin's capacitance to
+#     its load;
 #     A reader keeps only one of two arcs between the same pins unless
 #     their conditions differ, so each carries a condition that holds in
 #     every state (test_mode | !test_mode, and !test_mode | test_mode);
@@ -26,7 +29,8 @@
 # The caller has read the design, its parasitics and the SDC, with the
 # clocks propagated, without port drivers or loads, and with every clock
 # starting at clk (the one clock port). Ports in no_arc get no arc, with the
-# reason written into the view.
+# reason written into the view. The caller's reload script reads the
+# parasitics again (see views::set_load).
 
 namespace eval views {
   # Index values in ps, of the clock pin slew and of each input's slew.
@@ -37,6 +41,8 @@ namespace eval views {
   # The SDC's global cell derates, which the reader applies to delay arcs.
   variable late_derate  1.05
   variable early_derate 0.95
+  # Script that reads the parasitics again, given by the caller.
+  variable reload {}
 }
 
 proc views::error {message} {
@@ -210,13 +216,24 @@ proc views::check_worst_path {port direction min_max period} {
   return [$end check_role]
 }
 
-proc views::set_conditions {clock_slew data_slew load inputs outputs} {
+proc views::set_conditions {clock_slew data_slew inputs} {
   set_input_transition $clock_slew [get_ports clk]
   if {[llength $inputs]} {
     set_input_transition $data_slew $inputs
   }
+}
+
+# OpenSTA keeps the reduced parasitics of a net once it has timed it, and a
+# later set_load on the net's port does not renew them: the load then drops
+# out of the driver's delay (a port behind 10 fF of wire read the same delay
+# at 0, 5 and 10 fF). The parasitics are read again after every new load.
+proc views::set_load {load outputs} {
+  variable reload
   if {[llength $outputs]} {
-    set_load $load $outputs
+    ::set_load $load $outputs
+  }
+  if {[catch {uplevel #0 $reload} message]} {
+    views::error "parasitics cannot be read again: $message"
   }
 }
 
@@ -261,7 +278,8 @@ proc views::measure {template no_arc} {
   # timed.
   views::clear_port_delays
   set_input_delay 0 -clock clk $inputs
-  views::set_conditions $first_clock $first_data $first_load $inputs $outputs
+  views::set_load $first_load $outputs
+  views::set_conditions $first_clock $first_data $inputs
   set roles {}
   foreach port $inputs {
     foreach min_max {max min} {
@@ -271,7 +289,7 @@ proc views::measure {template no_arc} {
   set checks {}
   foreach clock_slew $clock_slews {
     foreach data_slew $data_slews {
-      views::set_conditions $clock_slew $data_slew $first_load $inputs $outputs
+      views::set_conditions $clock_slew $data_slew $inputs
       dict set checks [list $clock_slew $data_slew] [views::port_figures $inputs $slacks]
     }
   }
@@ -280,16 +298,17 @@ proc views::measure {template no_arc} {
   # load, with no input timed.
   views::clear_port_delays
   set_output_delay 0 -clock clk $outputs
-  views::set_conditions $first_clock $first_data $first_load $inputs $outputs
+  views::set_conditions $first_clock $first_data $inputs
   foreach port $outputs {
     foreach min_max {max min} {
       dict set roles [get_full_name $port] $min_max [views::check_worst_path $port output $min_max $period]
     }
   }
   set arrivals {}
-  foreach clock_slew $clock_slews {
-    foreach load $loads {
-      views::set_conditions $clock_slew $first_data $load $inputs $outputs
+  foreach load $loads {
+    views::set_load $load $outputs
+    foreach clock_slew $clock_slews {
+      views::set_conditions $clock_slew $first_data $inputs
       dict set arrivals [list $clock_slew $load] [views::port_figures $outputs [concat $slacks $slews]]
     }
   }
@@ -317,9 +336,10 @@ proc views::measure {template no_arc} {
     set_input_delay 0 -clock clk [get_ports $sources]
     set_output_delay 0 -clock clk $sink_ports
     set_false_path -from [all_registers] -to $sink_ports
-    foreach data_slew $data_slews {
-      foreach load $loads {
-        views::set_conditions $first_clock $data_slew $load $inputs $outputs
+    foreach load $loads {
+      views::set_load $load $outputs
+      foreach data_slew $data_slews {
+        views::set_conditions $first_clock $data_slew $inputs
         dict set through [list $data_slew $load] [views::port_figures $sink_ports [concat $slacks $slews]]
       }
     }
@@ -483,6 +503,10 @@ proc views::emit {template data no_arc reasons path} {
     if {[regexp {^      direction : ([a-z]+);$} $line -> value]} {
       set direction $value
     }
+    if {$direction eq "output" && [regexp {^      capacitance : [-0-9.eE+]+;$} $line]} {
+      lappend out "      capacitance : 0;"
+      continue
+    }
     # The clock pin keeps its clock tree arcs; every other pin's arcs are
     # written anew.
     if {$pin ne "clk" && [regexp {^      timing\(\) \{$} $line]} {
@@ -555,8 +579,10 @@ proc views::pin_groups {pin direction template data no_arc reasons} {
 # Entry
 # ------------------------------------------------------------------------------
 
-# no_arc is a dict of port name to the reason that it has no arc.
-proc views::write {library path no_arc_reasons} {
+# no_arc is a dict of port name to the reason that it has no arc, and reload
+# a script that reads the design's parasitics again.
+proc views::write {library path no_arc_reasons reload} {
+  set views::reload $reload
   set template_path $path.template
   write_timing_model -library_name $library $template_path
   set template [views::read_template $template_path]

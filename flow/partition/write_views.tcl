@@ -58,7 +58,12 @@ if {$routed} {
 # ------------------------------------------------------------------------------
 
 set_clock_latency -source 0 [all_clocks]
-views::write ${name}_$corner $views/${name}_$corner.lib {}
+if {$routed} {
+  set reload [list read_spef $spef]
+} else {
+  set reload {estimate_parasitics -placement}
+}
+views::write ${name}_$corner $views/${name}_$corner.lib {} $reload
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef

@@ -33,9 +33,16 @@ set_timing_derate -late  1.05 -net_delay
 
 # Functional mode: scan shift and the clock-gate test enable are off. The
 # flow leaves both free, so that hold is repaired on the scan chains too.
+# A partition's scan_out is its chain's end gated by scan_en, so it is low
+# too. The partition's view cannot carry that gate, so the copies' pins are
+# held here, as the flat netlist holds them.
 if {![info exists ::env(FLOW_SCAN_PATHS_TIMED)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+  set partition_scan_outs [get_pins -quiet u_part_*/scan_out[*]]
+  if {[llength $partition_scan_outs]} {
+    set_case_analysis 0 $partition_scan_outs
+  }
 }
 
 # ------------------------------------------------------------------------------

@@ -43,8 +43,10 @@ unset -nocomplain ::env(FLOW_SCAN_PATHS_TIMED)
 views::read_sdc $::env(TOP_DIR)/chubut_dm.sdc {set_driving_cell set_load set_input_delay set_output_delay}
 
 # scan_en is left free, as in the partition's views, because the gate that
-# holds scan_out low outside shift would leave scan_out with no arc.
+# holds scan_out low outside shift would leave scan_out with no arc. The
+# partitions' scan_out pins, which the SDC holds low with it, are freed too.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins u_part_*/scan_out[*]]
 
 # A view's arcs count from its clock pin, so the AXI ports' arcs are given on
 # clk: axi_clk is removed and its registers are timed from clk through the
@@ -64,7 +66,8 @@ set reset_reason "asynchronous reset into a two-flop synchronizer, bounded by th
   set_max_delay -ignore_clock_latency, which no check from clk can express"
 set_clock_latency -source 0 [all_clocks]
 views::write ${name}_$corner $views/${name}_$corner.lib \
-  [dict create core_rst_n $reset_reason axi_rst_n $reset_reason]
+  [dict create core_rst_n $reset_reason axi_rst_n $reset_reason] \
+  [list read_spef $::env(RESULTS_DIR)/6_final.spef]
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
