@@ -144,6 +144,35 @@ M5     vertical    0.12 um    5.4 um    straps over logic and banks
 M6     horizontal  0.288 um   5.4 um    straps, supply pins of the block
 =====  ==========  =========  ========  ==================================
 
+2.5 Port cells and output load
+------------------------------
+
+The partition reaches the top through Liberty views, whose pins lump the
+wire between a pin and the first cell behind it. Flat timing sees that
+wire's resistance, which shields the driver outside, so the view's error
+grows with the wire's resistance times its capacitance, that is, with the
+square of its length. The partition view trace of release 1.1 read 30 to
+37 ps at buffers 79 to 81 um from their pins and under 5 ps at 35 to 37 um.
+Taking the worst of them, the error is about 37 ps times (L / 80 um)
+squared. The partition comparison allows 5 ps for every pin, and a quarter
+of that is left to the lumped pin, so every port's first cell must stand
+within 15 um of its pin (1.3 ps at that distance).
+
+The placement script buffers every port before global placement and places
+each buffer on the free site nearest its pin, where it is held until the
+placer is done. The clock port gets its buffer once the tree is built. The
+floorplan check measures the distance from each pin's centre to the pins of
+the cells on its net and fails above 15 um.
+
+Every output is timed with a load of 30 fF, one budget for all eight copies
+in both orientations. The farthest copy's wire at the top of release 1.1
+was 26.3 fF (``didx_data`` of ``u_part_e4``) and ``seq_data[8]`` of
+``u_part_e2`` 25.8 fF, and the rest covers a new route. At that load a
+``BUFx2_ASAP7_75t_L`` switches in about 177 ps at SS and a
+``BUFx4_ASAP7_75t_L`` in 94 ps, so the output buffers are ``BUFx4``. The
+slew at the pin is where the view and flat timing split, since the top's
+wire degrades it further before the next gate.
+
 3 Top
 =====
 

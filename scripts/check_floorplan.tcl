@@ -322,6 +322,57 @@ if {!$loose} {
 puts "note: scan chains are not stitched yet, so chain count and order are not checked"
 
 # ------------------------------------------------------------------------------
+# Partition port cells
+# ------------------------------------------------------------------------------
+
+# Every cell on a port's net must stand within the distance derived from the
+# error of a lumped pin (Floorplan and Clocking, Section 2.5).
+# The distance runs from the pin's centre to the cell pin on the port net.
+# Before the clock tree the clock port still feeds every clock sink, and its
+# buffer is placed with the tree.
+set port_cell_limit 15.0
+
+if {$level eq "partition"} {
+  set far    0
+  set worst  0.0
+  set ports  0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    if {![llength $iterms]} {
+      fail "port $name reaches no cell"
+      continue
+    }
+    if {$name eq "clk" && [llength $iterms] > 1} {
+      puts "skip: clk feeds [llength $iterms] clock sinks, its buffer is placed with the tree"
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr ports
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set worst [expr {max($worst, $distance)}]
+      if {$distance > $port_cell_limit} {
+        fail [format "first cell %s of port %s is %.1f um from its pin, above %.0f um" \
+                [[$iterm getInst] getName] $name $distance $port_cell_limit]
+        incr far
+      }
+    }
+  }
+  if {!$far} {
+    pass [format "first cells of %d ports within %.1f um of their pins (limit %.0f um)" $ports $worst $port_cell_limit]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Partition macros
 # ------------------------------------------------------------------------------
 

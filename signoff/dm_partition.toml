@@ -75,7 +75,7 @@ input_pct  = [0.0, 50.0]
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
+load_ff = 30.0
 
 # ----------------------------------------------------------------------------
 # Benches

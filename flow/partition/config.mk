@@ -39,7 +39,8 @@ export MAX_ROUTING_LAYER      = M6
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(PART_DIR)/port_cells.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PART_DIR)/post_global_place.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

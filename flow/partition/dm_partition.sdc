@@ -44,7 +44,9 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(BLOCK_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# The output load is the budget of the farthest copy's wire at the top
+# (Floorplan and Clocking, Section 2.5), one figure for all eight copies.
+set_load 30 [all_outputs]
 
 # ------------------------------------------------------------------------------
 # Port budgets

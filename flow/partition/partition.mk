@@ -34,7 +34,9 @@ PART_STAMPS       = $(PART_WORK)/stamps
 PART_STAGE_synth  = $(PART_RTL) $(PART_SDC) $(PART_SETTINGS)
 PART_STAGE_floorplan = $(PART_FLOORPLAN)
 PART_STAGE_place  = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/common/scan_stitch.tcl \
-                    $(FLOW_ROOT)/flow/common/connect_supplies.tcl
+                    $(FLOW_ROOT)/flow/common/connect_supplies.tcl \
+                    $(FLOW_ROOT)/flow/partition/port_cells.tcl \
+                    $(FLOW_ROOT)/flow/partition/post_global_place.tcl
 PART_STAGE_cts    = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/partition/pre_cts.tcl \
                     $(FLOW_ROOT)/flow/partition/post_cts.tcl $(FLOW_ROOT)/flow/partition/scan_reorder.tcl
 PART_STAGE_route  = $(PART_SETTINGS)
@@ -153,6 +155,10 @@ test-checks: $(CI_DB)
 	  $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/tests/swapped_pins.log 2>&1
 	grep -q "FAIL: pin order breaks at clk, number 1 from the north, where the table has idx_valid" $(FLOW_BUILD)/tests/swapped_pins.log
 	! grep -q "FAIL: pin .* on the .* edge" $(FLOW_BUILD)/tests/swapped_pins.log
+	env GOOD_DB=$< BAD_DB=$(FLOW_BUILD)/tests/far_port_cell.odb $(OPENROAD) $(CASES)/floorplan_far_port_cell.tcl
+	! env CHECK_LEVEL=partition CHECK_DB=$(FLOW_BUILD)/tests/far_port_cell.odb CHECK_SETTINGS="$(PART_SETTINGS_ORDER)" \
+	  $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/tests/far_port_cell.log 2>&1
+	grep -q "FAIL: first cell .* of port idx_data\[18\] is 8[0-9].[0-9] um from its pin, above 15 um" $(FLOW_BUILD)/tests/far_port_cell.log
 	! $(PART_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_checks.tcl CHECK_DB=$< \
 	  CHECK_SDC=$(CASES)/sdc_unmatched_port.sdc RUN_LOG_NAME_STEM=ci_bad_sdc run \
 	  > $(FLOW_BUILD)/tests/unmatched_port.log 2>&1

@@ -139,6 +139,31 @@ source $::env(PART_DIR)/scan_reorder.tcl
 # far, so long clock nets get repeaters for the 60 ps clock slew.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
+
+# ------------------------------------------------------------------------------
+# Clock port buffer
+# ------------------------------------------------------------------------------
+
+# The clock pin gets a buffer beside it, as every other port has
+# (port_cells.tcl), so that the view's clock pin lumps no wire.
+set clock_port  [$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]]
+set clock_net   [$clock_port getNet]
+set clock_box   [$clock_port getBBox]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] clk_port_buffer]
+set port_net    [odb::dbNet_create $block clk_port_buffered]
+$port_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set pin  [[$iterm getMTerm] getName]
+  $iterm disconnect
+  [$inst findITerm $pin] connect $port_net
+}
+[$port_buffer findITerm A] connect $clock_net
+[$port_buffer findITerm Y] connect $port_net
+$port_buffer setLocation [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 0.5]}] \
+  [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+$port_buffer setPlacementStatus PLACED
+$clock_net setDoNotTouch 1
 global_connect
 detailed_placement
 

@@ -30,9 +30,12 @@ utl::info FLW 950 "[llength $::bank_gates] bank clock gates taken off the clock 
 
 # The obstruction-aware mode pushed the upper levels into two channels and
 # left nets of 70 to 127 um behind them, so it is off. Leaf clusters get
-# BUFx12 for the 60 ps clock slew. The stage reads CTS_ARGS after this hook.
+# BUFx12 for the 60 ps clock slew. The builder's dummy loads (83 cells,
+# 8.2 um2 in release 1.1) only pad leaf capacitance; they are left out to keep
+# the area for the port buffers inside the utilization limit. The stage reads
+# CTS_ARGS after this hook.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
-                       -sink_clustering_buffer BUFx12_ASAP7_75t_L]
+                       -sink_clustering_buffer BUFx12_ASAP7_75t_L -dont_use_dummy_load]
 
 # ------------------------------------------------------------------------------
 # Clock wires
