@@ -70,10 +70,22 @@ proc views::number {value what} {
 # because the view times every port from 0 ps on clk, and a delay with a
 # reference pin cannot be unset. A driver would be folded into every arc,
 # and an output load would be counted twice by the load tables.
+# The skipped output load is kept as the outputs' max_capacitance, so that
+# the level that reads the view is held to the load budget.
 proc views::read_sdc {path skipped} {
   foreach command $skipped {
     rename ::$command ::views_skipped_$command
     proc ::$command {args} {}
+  }
+  if {"set_load" in $skipped} {
+    proc ::set_load {args} {
+      foreach arg $args {
+        if {[string is double -strict $arg]} {
+          set ::views::output_budget $arg
+          break
+        }
+      }
+    }
   }
   set failed [catch {::read_sdc $path} message]
   foreach command $skipped {
@@ -505,6 +517,9 @@ proc views::emit {template data no_arc reasons path} {
     }
     if {$direction eq "output" && [regexp {^      capacitance : [-0-9.eE+]+;$} $line]} {
       lappend out "      capacitance : 0;"
+      if {[info exists ::views::output_budget]} {
+        lappend out "      max_capacitance : $::views::output_budget;"
+      }
       continue
     }
     # The clock pin keeps its clock tree arcs; every other pin's arcs are
