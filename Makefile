@@ -56,7 +56,8 @@ include scripts/Makefile.checks
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS with the partition's views, then the sign-off command on
-# each level and the project's own checks. Every step runs even when one
+# each level and the project's own checks, the comparisons of both levels'
+# views against flat timing among them. Every step runs even when one
 # before it fails, and the target fails when any of them did.
 SIGNOFF_OUT ?= build/signoff
 
@@ -72,7 +73,7 @@ signoff:
 	signoff run signoff/dm_partition.toml --out $(SIGNOFF_OUT)/dm_partition || failed=1; \
 	signoff run signoff/chubut_dm.toml --out $(SIGNOFF_OUT)/chubut_dm || failed=1; \
 	$(MAKE) -k checks check-floorplan-part transit top-clock-report TOP_CLOCK_STAGE=6_final \
-	  TOP_CLOCK_VARIANT=eco || failed=1; \
+	  TOP_CLOCK_VARIANT=eco top-views lib-compare part-compare || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

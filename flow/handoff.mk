@@ -90,6 +90,8 @@ handoff:
 	$(MAKE) --no-print-directory -C $(FLOW_ROOT) top-views
 	@$(MAKE) --no-print-directory -C $(FLOW_ROOT) lib-compare || \
 	  { echo "FAIL: make lib-compare failed, so the views are not handed off"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(FLOW_ROOT) part-compare || \
+	  { echo "FAIL: make part-compare failed, so the views are not handed off"; exit 1; }
 
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/timing

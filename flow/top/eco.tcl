@@ -20,7 +20,7 @@ set report [open $::env(ECO_REPORT) a]
 # shift, which leaves the AXI clock without its latency up to the gate. The
 # clock arcs of the ICG cells are therefore read without their when
 # condition, from copies of the sequential libraries in the work folder.
-proc read_views {corner} {
+proc read_views {corner {sta_corner ""}} {
   set libs $::env([string toupper $corner]_LIB_FILES)
   if {$corner eq "typical"} {
     lappend libs $::env(PART_VIEWS)/dm_partition_typical.lib
@@ -41,7 +41,11 @@ proc read_views {corner} {
       close $out
       set lib $copy
     }
-    read_liberty $lib
+    if {$sta_corner eq ""} {
+      read_liberty $lib
+    } else {
+      read_liberty -corner $sta_corner $lib
+    }
   }
   if {![llength [get_lib_cells -quiet */dm_partition]]} {
     utl::error FLW 981 "no $corner view of dm_partition is loaded"
@@ -49,11 +53,17 @@ proc read_views {corner} {
 }
 
 # The flow's setting that frees scan_en and test_mode is dropped, so each
-# SDC sets its own mode. The SDC is read after the SPEF, since port budgets
+# SDC sets its own mode. A SPEF named placement stands for estimated wires,
+# to try a step on a database that is not routed yet. The SDC is read after the SPEF, since port budgets
 # count from the clock arrivals on the extracted tree, and the SPEF is read
 # again after it because the timer keeps the nets' reduced models from then.
 proc constrain {mode spef} {
-  read_spef $spef
+  if {$spef eq "placement"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  } else {
+    read_spef $spef
+  }
   unset -nocomplain ::env(FLOW_SCAN_PATHS_TIMED)
   set ::clock_tree_built 1
   set sdc [dict get {func chubut_dm.sdc shift chubut_dm_shift.sdc} $mode]
@@ -62,7 +72,9 @@ proc constrain {mode spef} {
   set_operating_conditions -analysis_type on_chip_variation
   set ::sta_recovery_removal_checks_enabled 1
   set ::sta_gated_clock_checks_enabled 1
-  read_spef $spef
+  if {$spef ne "placement"} {
+    read_spef $spef
+  }
 }
 
 proc violators {check} {
@@ -159,8 +171,10 @@ if {$step eq "extract"} {
   puts $out [list set routed_cells [cell_list [ord::get_db_block]]]
   close $out
 
-  puts $report [format "%-7s %-6s %-8s %9s %10s %5s %9s %10s %5s %5s %5s %8s %5s" \
-    stage mode corner "WNS ps" "TNS ps" ends "WHS ps" "THS ps" ends slew cap "clk ps" over]
+  if {[file size $::env(ECO_REPORT)] == 0} {
+    puts $report [format "%-7s %-6s %-8s %9s %10s %5s %9s %10s %5s %5s %5s %8s %5s" \
+      stage mode corner "WNS ps" "TNS ps" ends "WHS ps" "THS ps" ends slew cap "clk ps" over]
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -173,6 +187,174 @@ if {$step eq "report"} {
   read_db $::env(ECO_INPUT)
   constrain $::env(ECO_MODE) $::env(ECO_SPEF)
   puts $report [figures $::env(ECO_LABEL) $::env(ECO_MODE) $corner]
+}
+
+# ------------------------------------------------------------------------------
+# Clock balance on extracted wires
+# ------------------------------------------------------------------------------
+
+# The partitions' registers are balanced to the mean of the hub registers at
+# SS and FF together, from the extracted tree. Both corners share one session
+# here, since only clk latencies are read and clk has no generated clock. A
+# partition's registers stand at its clk pin's arrival plus the midpoint of
+# the view's clock tree arcs, as in the clock report. Where a partition is
+# off by more than ECO_BALANCE_MARGIN at either corner, delay buffers go in
+# front of its clk pin, as many as leave the smaller worst offset of the two
+# corners. The first buffer measures the step of each corner. The new nets
+# carry no parasitics until they are routed, which reads about 1 ps early.
+# Without ECO_OUTPUT the step only reports.
+proc view_midpoint {corner} {
+  set view [lindex $::env([string toupper $corner]_LIB_FILES) end]
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set total 0.0
+  foreach side {min max} {
+    set pattern [format {pin\("clk"\).*?%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 987 "no ${side}_clock_tree_path on clk in $view"
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2}]
+}
+
+proc hub_means {} {
+  set sums {}
+  set counts {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $pins {
+      if {![string match u_hub.* [get_full_name $pin]]} continue
+      dict for {corner time} $corners {
+        dict incr counts $corner
+        dict lappend sums $corner [expr {$time * 1e12}]
+      }
+    }
+  }
+  if {![dict size $counts]} {
+    utl::error FLW 988 "no hub register is clocked by clk"
+  }
+  return [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [dict get $counts $corner]} }]
+}
+
+proc partition_offset {name hub inside} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name/clk]
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
+  set result {}
+  foreach corner {slow fast} {
+    dict set result $corner [expr {[dict get $arrivals $corner] * 1e12 + [dict get $inside $corner] - [dict get $hub $corner]}]
+  }
+  return $result
+}
+
+proc worst_offset {offset} {
+  return [expr {max(abs([dict get $offset slow]), abs([dict get $offset fast]))}]
+}
+
+proc report_balance {report label offsets} {
+  set worst {}
+  foreach corner {slow fast} {
+    set values {}
+    dict for {name offset} $offsets {
+      lappend values [expr {abs([dict get $offset $corner])}]
+    }
+    dict set worst $corner [tcl::mathop::max {*}$values]
+  }
+  dict for {name offset} $offsets {
+    puts $report [format "balance %-8s %-12s slow %+6.1f ps  fast %+6.1f ps" $label $name \
+      [dict get $offset slow] [dict get $offset fast]]
+  }
+  puts $report [format "balance %-8s worst    slow %6.1f ps  fast %6.1f ps  (limit 30 ps)" $label \
+    [dict get $worst slow] [dict get $worst fast]]
+}
+
+# A delay buffer between the clk pin and its driver, beside the driver.
+proc add_delay {name index} {
+  set block  [ord::get_db_block]
+  set driver [[[$block findITerm $name/clk] getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${name}_clock_trim_$index -net_name ${name}_clock_trim_net_$index
+}
+
+if {$step eq "balance"} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_views $corner $corner
+  }
+  read_db $::env(ECO_INPUT)
+  constrain func $::env(ECO_SPEF)
+  set inside [dict create slow [view_midpoint slow] fast [view_midpoint fast]]
+  set instances {}
+  foreach inst [get_cells u_part_*] {
+    if {[get_property $inst ref_name] eq "dm_partition"} {
+      lappend instances [get_full_name $inst]
+    }
+  }
+  set instances [lsort $instances]
+  if {![llength $instances]} {
+    utl::error FLW 989 "no partition instance found"
+  }
+  set hub [hub_means]
+  set offsets {}
+  foreach name $instances {
+    dict set offsets $name [partition_offset $name $hub $inside]
+  }
+  report_balance $report $::env(ECO_LABEL) $offsets
+
+  if {[env_var_exists_and_non_empty ECO_OUTPUT]} {
+    set margin $::env(ECO_BALANCE_MARGIN)
+    set added 0
+    foreach name $instances {
+      set before [dict get $offsets $name]
+      if {[worst_offset $before] <= $margin} continue
+      if {[dict get $before slow] > 0 && [dict get $before fast] > 0} {
+        utl::warn FLW 990 "$name is clocked late at both corners, which a delay cannot mend"
+        continue
+      }
+      add_delay $name 0
+      set after [partition_offset $name $hub $inside]
+      set step_slow [expr {[dict get $after slow] - [dict get $before slow]}]
+      set step_fast [expr {[dict get $after fast] - [dict get $before fast]}]
+      set best 0
+      set best_worst [worst_offset $before]
+      for {set count 1} {$count <= 8} {incr count} {
+        set predicted [dict create slow [expr {[dict get $before slow] + $count * $step_slow}] \
+                                   fast [expr {[dict get $before fast] + $count * $step_fast}]]
+        if {[worst_offset $predicted] < $best_worst} {
+          set best $count
+          set best_worst [worst_offset $predicted]
+        }
+      }
+      if {$best == 0} {
+        # The first buffer made it worse: the pin goes back to its driver.
+        set block  [ord::get_db_block]
+        set buffer [[[[$block findITerm $name/clk] getNet] getFirstOutput] getInst]
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        [$block findITerm $name/clk] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        [$block findITerm $name/clk] connect $input
+      }
+      for {set index 1} {$index < $best} {incr index} {
+        add_delay $name $index
+      }
+      incr added $best
+      dict set offsets $name [partition_offset $name $hub $inside]
+      puts $report [format "balance %-8s %-12s %d delay buffers, %.1f / %.1f ps a buffer (slow / fast)" \
+        added $name $best $step_slow $step_fast]
+    }
+    report_balance $report estimate $offsets
+    if {$added} {
+      write_db $::env(ECO_OUTPUT)
+    } else {
+      puts $report "balance every partition within the margin, nothing added"
+    }
+  }
 }
 
 # ------------------------------------------------------------------------------

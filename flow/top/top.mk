@@ -208,6 +208,11 @@ TOP_ECO_RUN     = $(TOP_ECO_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/eco.tcl \
 # ASAP7.
 TOP_ECO_CLOCK_SLEW = 60
 
+# The routed balance acts on a partition whose registers are more than this
+# many ps off the hub registers' mean at SS or FF, which leaves 10 ps of the
+# 30 ps limit to the repair passes and the router.
+TOP_ECO_BALANCE_MARGIN = 20
+
 # Repair passes as mode:corner:actions, in this order. Clock pins come first,
 # since their repeaters move the latencies that the other passes repair
 # against. Setup at SS is repaired again last, after the fast corner's hold
@@ -240,17 +245,33 @@ $(TOP_ECO_REPORT): $(TOP_STAMPS)/eco.sha1
 	$(TOP_ECO_RUN) ECO_STEP=extract ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO_SPEF) \
 	  RUN_LOG_NAME_STEM=eco_extract run
 	$(call TOP_ECO_FIGURES,before,$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF))
-	input=$(TOP_RESULTS)/6_final.odb; pass=0; \
+	$(TOP_ECO_RUN) ECO_STEP=balance ECO_LABEL=routed ECO_INPUT=$(TOP_RESULTS)/6_final.odb \
+	  ECO_SPEF=$(TOP_ECO_SPEF) ECO_OUTPUT=$(TOP_ECO_OBJECTS)/7_balance.odb \
+	  ECO_BALANCE_MARGIN=$(TOP_ECO_BALANCE_MARGIN) RUN_LOG_NAME_STEM=eco_balance run
+	input=$(TOP_RESULTS)/6_final.odb; spef=$(TOP_ECO_SPEF); \
+	if [ -f $(TOP_ECO_OBJECTS)/7_balance.odb ]; then \
+	  $(TOP_ECO_RUN) ECO_STEP=route ECO_INPUT=$(TOP_ECO_OBJECTS)/7_balance.odb \
+	    ECO_OUTPUT=$(TOP_ECO_OBJECTS)/7_balanced.odb RUN_LOG_NAME_STEM=eco_balance_route run || exit 1; \
+	  input=$(TOP_ECO_OBJECTS)/7_balanced.odb; spef=$(TOP_ECO_OBJECTS)/balanced.spef; \
+	  $(TOP_ECO_RUN) ECO_STEP=extract ECO_INPUT=$$input ECO_SPEF=$$spef \
+	    RUN_LOG_NAME_STEM=eco_balance_extract run || exit 1; \
+	  $(TOP_ECO_RUN) ECO_STEP=balance ECO_LABEL=balanced ECO_INPUT=$$input ECO_SPEF=$$spef \
+	    RUN_LOG_NAME_STEM=eco_balance_after run || exit 1; \
+	fi; \
+	balanced=$$input; pass=0; \
 	for item in $(TOP_ECO_PASSES); do \
 	  pass=$$((pass + 1)); \
 	  IFS=: read mode corner actions <<< "$$item"; \
 	  $(TOP_ECO_RUN) ECO_STEP=repair ECO_MODE=$$mode CORNERS=$$corner ECO_ACTIONS="$${actions//,/ }" \
-	    ECO_INPUT=$$input ECO_OUTPUT=$(TOP_ECO_OBJECTS)/7_repair_$$pass.odb ECO_SPEF=$(TOP_ECO_SPEF) \
+	    ECO_INPUT=$$input ECO_OUTPUT=$(TOP_ECO_OBJECTS)/7_repair_$$pass.odb ECO_SPEF=$$spef \
 	    RUN_LOG_NAME_STEM=eco_repair_$$pass run || exit 1; \
 	  input=$(TOP_ECO_OBJECTS)/7_repair_$$pass.odb; \
 	done; \
 	$(TOP_ECO_RUN) ECO_STEP=route ECO_INPUT=$$input ECO_OUTPUT=$(TOP_ECO_RESULTS)/7_eco.odb \
-	  RUN_LOG_NAME_STEM=eco_route run
+	  RUN_LOG_NAME_STEM=eco_route run || exit 1; \
+	if [ ! -f $(TOP_ECO_RESULTS)/7_eco.odb ] && [ $$balanced != $(TOP_RESULTS)/6_final.odb ]; then \
+	  cp $$balanced $(TOP_ECO_RESULTS)/7_eco.odb; \
+	fi
 	if [ -f $(TOP_ECO_RESULTS)/7_eco.odb ]; then \
 	  cp $(TOP_ECO_RESULTS)/7_eco.odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
@@ -261,5 +282,7 @@ $(TOP_ECO_REPORT): $(TOP_STAMPS)/eco.sha1
 	  echo "copy    nothing was repaired, so the ECO results are copies of the routed top" >> $(TOP_ECO_REPORT).new; \
 	fi
 	$(call TOP_ECO_FIGURES,after,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef)
+	$(TOP_ECO_RUN) ECO_STEP=balance ECO_LABEL=final ECO_INPUT=$(TOP_ECO_RESULTS)/6_final.odb \
+	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=eco_balance_final run
 	mv $(TOP_ECO_REPORT).new $@
 	cat $@
