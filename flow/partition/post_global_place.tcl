@@ -18,17 +18,24 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+# The chains join scan_en's net to the scan_out gates, so a net may have
+# more cells than its buffer by now. Those nets are left free.
 set held 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
   set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-  set inst [[lindex [$net getITerms] 0] getInst]
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
+    }
   }
-  $net setDoNotTouch 1
-  incr held
+  if {[llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+    incr held
+  }
 }
+global_connect
 utl::info FLW 972 "$held port nets held"
