@@ -62,7 +62,8 @@
       "+test=registers +seed=7",
       "+test=enable +seed=8",
       "+test=invalid +seed=9",
-      "+test=test_mode +seed=10"
+      "+test=test_mode +seed=10",
+      "+test=capacity +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

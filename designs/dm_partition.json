@@ -55,7 +55,8 @@
       "+test=registers +seed=7",
       "+test=enable +seed=8",
       "+test=invalid +seed=9",
-      "+test=test_mode +seed=10"
+      "+test=test_mode +seed=10",
+      "+test=capacity +seed=11"
     ],
     "instance": "dut.u_part_w1"
   },

@@ -2384,6 +2384,65 @@ module chubut_dm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: capacity under stalled outputs
+  // --------------------------------------------------------------------------
+
+  // Each of the 16 channels holds four entries in its input queue and four
+  // results in its output queue, those in flight in its engine included, so
+  // 8 frames must fit each way before an input stops.
+  localparam int HELD_FRAMES   = 8;
+  localparam int QUIET_CYCLES  = 600;
+  localparam int STALL_CYCLES  = 1000000;
+
+  // Sources run at about a third of the rate, so every engine goes idle
+  // between two of its sequences and must restart with three results
+  // already waiting in its output queue.
+  task automatic run_capacity();
+    longint payload_taken   = 0;
+    longint amplitude_taken = 0;
+    int     quiet           = 0;
+
+    bring_up(8, 8);
+    start_block(first_table, first_composition);
+
+    pl_out_stall_left  = STALL_CYCLES;
+    amp_out_stall_left = STALL_CYCLES;
+    set_rates(65, 0);
+    offer_frames(2 * HELD_FRAMES, 2 * HELD_FRAMES);
+
+    while (quiet < QUIET_CYCLES) begin
+      wait_cycles(1);
+      if (pl_in_taken != payload_taken || amp_in_taken != amplitude_taken) begin
+        payload_taken   = pl_in_taken;
+        amplitude_taken = amp_in_taken;
+        quiet           = 0;
+      end else begin
+        quiet++;
+      end
+    end
+
+    note($sformatf("outputs stalled: %0d payload and %0d amplitude words taken", payload_taken,
+                   amplitude_taken));
+    if (sources_empty()) begin
+      fail("capacity: the sources ran out before the inputs stopped");
+    end
+    if (payload_taken < longint'(HELD_FRAMES * FRAME_PAYLOAD_WORDS)) begin
+      fail($sformatf("capacity: %0d payload words taken with the outputs stalled, %0d expected at least",
+                     payload_taken, HELD_FRAMES * FRAME_PAYLOAD_WORDS));
+    end
+    if (amplitude_taken < longint'(HELD_FRAMES * FRAME_AMPLITUDE_WORDS)) begin
+      fail($sformatf("capacity: %0d amplitude words taken with the outputs stalled, %0d expected at least",
+                     amplitude_taken, HELD_FRAMES * FRAME_AMPLITUDE_WORDS));
+    end
+
+    // Outputs released
+    stop_stalls();
+    set_rates(0, 0);
+    wait_drained(20000, "capacity drain");
+    check_error_count("error count after the capacity run");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -2420,6 +2479,7 @@ module chubut_dm_tb;
       "enable":      run_enable();
       "invalid":     run_invalid();
       "test_mode":   run_test_mode();
+      "capacity":    run_capacity();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

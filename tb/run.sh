@@ -27,6 +27,7 @@ runs=(
   "+test=enable +seed=8"
   "+test=invalid +seed=9"
   "+test=test_mode +seed=10"
+  "+test=capacity +seed=11"
 )
 
 # A run is named after its plusargs, as the sign-off tool names it
