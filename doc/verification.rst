@@ -200,118 +200,250 @@ specification should settle the following points.
 =========
 
 The last run of ``tb/run.sh``, on the RTL frozen at ``f83a9e8`` with the
-bench that adds ``+test=test_mode``, gave the results of the following table
-(Verilator 5.046, ``+period_ns=1.25``). All eleven runs together took 5.7 s
-of wall time, and the build takes about a minute. No run fails, so the bench
-has no pending row. The observations of the first ten runs were read on the
-run at ``d848674`` and not read again. Those runs pass unchanged.
+bench of commit ``ef96c70``, which adds ``+test=capacity``, gave the results
+of the following table (Verilator 5.046, ``+period_ns=1.25``). All twelve
+runs together took 4.2 s of wall time, and the build takes about a minute.
+No run fails, so the bench has no pending row.
 
 =========================================  ======  ========  ==========================================================
 Run                                        Result  Time (s)  Figures and observations
 =========================================  ======  ========  ==========================================================
-``+test=workload``                         pass    0.5       ``match_gamps`` 12.800, ``dematch_gamps`` 12.800, window
+``+test=workload``                         pass    0.4       ``match_gamps`` 12.800, ``dematch_gamps`` 12.800, window
                                                              from 36,680 ns to 37,080 ns (``window_from_ns``,
                                                              ``window_to_ns``)
-``+test=stalls +seed=1``                   pass    0.6       400 amplitude and 300 payload words checked
-``+test=stalls +seed=2 +composition=2``    pass    0.6       400 amplitude and 300 payload words checked
-``+test=core_reset +seed=3``               pass    0.6       1,442 amplitude and 1,147 payload words checked through six
+``+test=stalls +seed=1``                   pass    0.4       400 amplitude and 300 payload words checked
+``+test=stalls +seed=2 +composition=2``    pass    0.4       400 amplitude and 300 payload words checked
+``+test=core_reset +seed=3``               pass    0.4       1,442 amplitude and 1,147 payload words checked through six
                                                              resets. The first input word after each reset is taken
                                                              at the 9th edge after the release. A reset 0 to 4 cycles
                                                              after a table write is accepted gives SLVERR, 5 to 11
                                                              cycles after gives OKAY.
-``+test=axi_reset +seed=4``                pass    0.6       The read and write presented inside the reset are taken at
+``+test=axi_reset +seed=4``                pass    0.4       The read and write presented inside the reset are taken at
                                                              the 6th ``axi_clk`` edge after the release. A reset 0 to 5
                                                              cycles after a table write is accepted abandons the
                                                              response, 6 and 7 cycles after come after the answer.
-``+test=joint_reset +seed=5``              pass    0.5       902 amplitude and 687 payload words checked
-``+test=joint_reset +seed=6``              pass    0.5       706 amplitude and 528 payload words checked
-``+test=registers +seed=7``                pass    0.6       2 of 4 STATUS reads fall between a table write and its
+``+test=joint_reset +seed=5``              pass    0.3       902 amplitude and 687 payload words checked
+``+test=joint_reset +seed=6``              pass    0.3       706 amplitude and 528 payload words checked
+``+test=registers +seed=7``                pass    0.3       2 of 4 STATUS reads fall between a table write and its
                                                              answer, both with TABLE_BUSY
-``+test=enable +seed=8``                   pass    0.6
-``+test=invalid +seed=9``                  pass    0.5       21 sequences in error in the planned frames, counted
+``+test=enable +seed=8``                   pass    0.3
+``+test=invalid +seed=9``                  pass    0.3       21 sequences in error in the planned frames, counted
                                                              exactly
 ``+test=test_mode +seed=10``               pass    0.0       The read and write waiting through the AXI reset are taken
                                                              at the 4th edge after the release. One STATUS read falls
                                                              on the 3rd and one on the 4th ``clk`` edge after a core
                                                              release. 414 ns simulated
+``+test=capacity +seed=11``                pass    0.4       With both outputs stalled, 130 payload and 174 amplitude
+                                                             words are taken before the inputs stop, against at least
+                                                             120 and 160
 =========================================  ======  ========  ==========================================================
 
-The bench, mutant, coverage and gate-level checks of the sign-off command
-(``signoff run signoff/chubut_dm.toml --only bench``, ``--only mutants``,
-``--only coverage`` and ``--only gatesim``) pass on the RTL at commit
-``5b62679`` with all eleven runs. The gate-level check passes
-``+test=test_mode`` on the synthesized and the final netlist from three random
-starts and from all ones. The runs catch 29 of the 30 mutants drawn over all
-modules and 18 of the 20 drawn in control logic, and two more in control
-logic are proved equivalent. The ``+test=test_mode`` run catches the inverted
-``test_mode`` path of the AXI reset synchronizer, which survived without it.
-The coverage check passes with 100.0% of the lines and 99.7% of the branches
-of the RTL reached by this bench alone. The one branch that it misses is the
-saturation of ERROR_COUNT in ``dm_run_control``, which the run-control bench
-reaches. ``signoff run signoff/chubut_dm.toml --release`` at ``21ce2fc``, on
-the release databases, gives SIGNOFF PASS and leaves the same three
-survivors, which are listed in the following table with the reason that no
-run reaches them.
+``+test=capacity`` stalls ``pl_out`` and ``amp_out`` and offers both inputs
+at about a third of the full rate, so that every engine goes idle between
+two of its sequences. Each of the 16 channels has an input and an output
+queue of depth 4, and an engine takes a new index or sequence when its
+output queue has room for every result in flight (specification, Sections
+3.5 and 4.1). Eight frames each way, 120 payload and 160 amplitude words,
+must therefore be taken before an input stops. The run counts the words
+taken once neither input has moved for 600 cycles, then releases the
+outputs and checks every word that follows. It bounds the capacity from
+below and does not fix it.
 
-================================================  ==========================================================
-Survivor                                          Reason
-================================================  ==========================================================
-One extra sequence counted in flight in a         It only lowers the capacity of the engine under a stalled
-dematcher                                         ``pl_out``, which the specification does not give
-                                                  (Section 4, item 4)
-A write to a full queue not dropped               The spine never writes a full queue (interface
-                                                  specification, Section 6.3)
-Partition boundary register of ``dseq_valid``     Its stale value lands while the queue is still in reset,
-without reset                                     since the minimum core reset holds the logic for two edges
-================================================  ==========================================================
-
-The partition's own mutant check (``signoff run signoff/dm_partition.toml``)
-counts the top-level testbench and the partition's unit bench
+The bench, coverage and gate-level checks of the sign-off command passed on
+the RTL at commit ``5b62679`` with the first eleven runs, and the gate-level
+check passes ``+test=test_mode`` on the synthesized and the final netlist
+from three random starts and from all ones. The coverage check passes with
+100.0% of the lines and 99.7% of the branches of the RTL reached by this
+bench alone. The one branch that it misses is the saturation of ERROR_COUNT
+in ``dm_run_control``, which the run-control bench reaches. The partition's
+own check counts the top-level testbench and the partition's unit bench
 (``tests/unit/partition/dm_partition_tb.sv``), which drives the partition's
-ports directly. The unit bench checks in every run that every registered
-output holds its reset value from the second edge at which ``rst_n`` is
-sampled low up to the first edge after the release, as the interface
-specification, Section 6.2, gives for a reset of any length. With both
-benches the check catches all 30 mutants drawn over all modules and 19 of
-the 20 drawn in control logic, and one more is set aside by the sign-off
-command's rule. The partition's list of runs holds ``+test=test_mode`` too,
-and with it the coverage check reaches 100.0% of the partition's lines and
-branches with the top-level testbench alone, the ``test_mode`` arm of the
-reset synchronizer included (``signoff run signoff/dm_partition.toml --only
-bench,mutants,coverage,gatesim``, which passes all four checks and runs the
-gate-level check 22 of 22). ``signoff run signoff/dm_partition.toml
---release`` at ``d444396``, which holds this run, gives SIGNOFF PASS on the
-release databases and leaves the same four survivors as before it. At
-release 1.1 (dbfe21d, release_1_1) it gives SIGNOFF PASS again and leaves a
-fifth, mutant 93: the same fault as the second row in the other engine's
-dematcher input queue (a write to a full ``didx`` queue not dropped). The
-normal run of the same commit sets that mutant aside by the sign-off
-command's rule and draws another, and the runs at ``d444396`` did not list
-it. Why it is drawn and counted at this release and not at the earlier one
-was not traced. At a release only the top-level testbench counts, and these
-mutants survive. They are listed in the following table.
+ports directly and checks in every run that every registered output holds
+its reset value from the second edge at which ``rst_n`` is sampled low up to
+the first edge after the release (interface specification, Section 6.2).
+With ``+test=test_mode`` the partition's coverage reaches 100.0% of its
+lines and branches with the top-level testbench alone, and its gate-level
+check ran 22 of 22. ``+test=capacity`` was run on the RTL only, in
+``tb/run.sh``, in the mutant checks of Section 5.1 and in the coverage
+checks of both levels at ``ef96c70``. These give the same figures as before,
+100.0% of the lines and 99.7% of the branches at the top and 100.0% of both
+in the partition, by the top-level testbench alone. It was not run at gate
+level, because the netlists were not built for this work.
 
-==============================================  ===========  ==========================================================
-Survivor                                        Unit bench   Reason that no run of the top-level testbench reaches it
-==============================================  ===========  ==========================================================
-A dematcher also reads the table row of a       survives     The specification does not require that read to be
-level-0 step                                                 skipped. Each copy still reads at most once a cycle, the
-                                                             rate that the power figure of Section 9 assumes
-A write to a full matcher input queue not       caught       The spine never writes a full queue (interface
-dropped                                                      specification, Section 6.3)
-A write to a full dematcher input queue not     set aside    As above
-dropped (release 1.1 only)
-A pointer output register (``didx_wptr``)       caught       The minimum core reset holds the partition logic in
-without reset                                                reset for at least three edges (specification,
-                                                             Section 6.3), and the register is overwritten then
-A matcher pipeline valid (``choose_active``)    caught       As above
-without reset
-==============================================  ===========  ==========================================================
+5.1 Mutant checks
+-----------------
 
-The mutant that is set aside lets a full dematcher output queue take a
-write. No input can cause that write, because an engine starts a sequence
-only when its output queue has room for every result in flight
-(specification, Section 3.5).
+The sign-off command counts the benches of an ``[[extra_bench]]`` table in a
+normal run and leaves them out at a release, so only the top-level
+testbench counts at the release bars. A release run also needs the routed
+databases, which were not built for this work. The release bars were
+therefore reproduced with copies of both configurations that lack their
+``[[extra_bench]]`` tables, kept outside the repository and run with
+``--only mutants``. The draw and every other setting are those of the
+configurations. The normal runs used ``signoff run signoff/chubut_dm.toml
+--only design,bench,mutants`` and the same for ``dm_partition.toml``, at
+three threads. The figures before the new run (``739f064``) and after it
+(``ef96c70``) are given in the following table, as mutants caught of those
+counted.
+
+======================  ========  ========  ========  ===============  ========================
+Configuration           Commit    All       Control   Survivors        Replaced
+======================  ========  ========  ========  ===============  ========================
+Top                     739f064   29 of 30  18 of 20  22, 106, 111     96, 99 proved equivalent
+Top                     ef96c70   30 of 30  18 of 20  106, 111         96, 99 proved equivalent
+Top, release bar        739f064   29 of 30  18 of 20  22, 106, 111     96, 99 proved equivalent
+Top, release bar        ef96c70   30 of 30  18 of 20  106, 111         96, 99 proved equivalent
+Partition               739f064   30 of 30  19 of 20  109              93 proved equivalent
+Partition               ef96c70   30 of 30  19 of 20  109              93 set aside
+Partition, release bar  739f064   28 of 30  18 of 20  14, 25, 91, 109  93 proved equivalent
+Partition, release bar  ef96c70   28 of 30  18 of 20  14, 25, 91, 109  93 set aside
+======================  ========  ========  ========  ===============  ========================
+
+The release runs of both levels gave SIGNOFF PASS at release 1.0 (the top at
+``21ce2fc`` and the partition at ``d444396``, on the release databases) and
+at release 1.1 (``dbfe21d``, release_1_1). A mutant that is proved
+equivalent or set aside is replaced by the next one of the draw. The
+partition's mutant 93 is replaced in every run above, and the mutant that
+takes its place is caught. Release 1.1 counted it as a survivor and gave 17
+of 20 in control logic (Section 5.3).
+
+5.2 Survivors at the release bars
+---------------------------------
+
+Every mutant that survives at a release bar is given in the following
+table with the run that now catches it, or with the reason, stated below the
+table, why no sequence at the block's ports can tell it from the design. The
+partition's mutants act in all eight copies, and the top's in the copy
+named.
+
+=========  ==========================================================  ==============================================
+Mutant     Change                                                      Outcome
+=========  ==========================================================  ==============================================
+Top 22     ``dm_dematcher`` of ``u_part_e3`` engine 0 counts           Caught by ``+test=capacity``, which took 155
+           ``walk_active`` as 1 in ``in_flight``, so an idle engine    amplitude words against at least 160
+           counts one sequence too many
+Top 106    The sequence queue (``dm_queue``) of ``u_part_e3`` engine   Reason A
+           0 takes a write while full
+Top 111    ``dm_part_port`` of ``u_part_w3`` loads ``dseq_valid_q``    Reason B
+           from the pin while in reset
+Part 14    ``dm_part_port`` loads ``didx_wptr`` from the queue while   Reason B. The unit bench catches it
+           in reset
+Part 25    ``dm_matcher`` of engine 0 loads ``choose_active`` from     Reason B. The unit bench catches it
+           ``fetch_active`` while in reset
+Part 91    The index queue (``dm_queue``) of engine 1 takes a write    Reason C. The unit bench catches it
+           while full
+Part 93    The dematcher output queue (``dm_queue``) of engine 1       Reason A. Counted only when its proofs run out
+           takes a write while full                                    of time (Section 5.3)
+Part 109   ``dm_dematcher`` of engine 0 also reads the row of a step   Reason D
+           with amplitude 0
+=========  ==========================================================  ==============================================
+
+Reason A. An engine writes its output queue only with a result that it
+started while its room check passed. In ``dm_matcher`` the queue's count
+plus ``fetch_active`` plus ``choose_active``, one for each sequence in the
+loop, rises by one only on an edge at which ``starting`` is 1, which
+``room`` allows only while that sum is at most 3, and falls with each read.
+The sum is therefore at most 4 after the reset, which clears all its terms
+on one edge, and ``sequence_write``, which comes from a slot with
+``choose_active`` at 1, never meets a count of 4. In ``dm_dematcher`` the
+sum is the count plus ``walk_active``, ``value_active && value_last`` and
+``sum_done``, and ``index_write`` is ``sum_done``, so the same holds. A
+write to a full output queue occurs at no input sequence, neither at the
+block's ports nor at the partition's. The partition's mutant 93 was proved
+equivalent in both runs at ``739f064``.
+
+Reason B. The mutant changes the register only on edges at which the
+partition's reset register (``reset`` in ``dm_part_port``) is 1, and loads
+there what the design loads outside reset. On the first such edge the
+queue pointers and ``fetch_active`` take their reset values, and the hub
+register that drives the ``dseq_valid`` pins (``dm_hub``) takes 0, since
+its own reset register takes ``core_stage_rst_n`` on the same edge as the
+partition's. From the second edge in reset the mutant therefore loads the
+same 0 as the design, and the difference outlives the reset only if the
+partition logic is in reset on a single edge. In ``func`` the reset
+synchronizer (``dm_reset_sync``) keeps its output low for the two edges
+after any release of ``core_rst_n``, so every later stage sees at least two
+edges. With ``test_mode`` at 1 it passes ``core_rst_n``, and an assertion of
+the minimum 2 cycles (specification, Section 6.3) spans two edges. No reset
+that meets the specification shows these mutants at the block's ports. The
+unit bench drives ``rst_n`` directly and reads the outputs from the second
+edge in reset, where 14 and 25 show. A queue entry that the stale value
+writes while the pointers are held in reset lies outside the pointers and
+is written again before it is read.
+
+Reason C. ``dm_index_distributor`` writes a channel's queue only while its
+own write pointer and its copy of the read pointer show room. The copy lags
+the queue's read pointer, and the distributor's pointer leads the queue's
+write pointer by the writes in flight, so a write always lands in a queue
+with room (specification, Section 4.1). A core reset clears the
+distributor's pointers, the hub's ``idx_valid`` and the partition's
+``idx_valid_q`` and pointers on the same edge, so no write in flight
+outlives it. A write to a full matcher input queue occurs at no sequence of
+the block's ports. At the partition's ports such a write is dropped
+(interface specification, Section 6.2), and the unit bench's
+``+test=boundary`` checks it.
+
+Reason D. ``dm_dematcher`` reads the row only for amplitudes 1 to 3
+(``read_enable``), since level 0 adds nothing to the rank. The row reaches
+the value register only through ``field`` in the next cycle, and ``field``
+is 0 while ``walk_amplitude`` is 0, which is exactly the cycle after a
+level-0 step. A step with amplitude 1 to 3 reads its own row in both
+designs, and in ``dm_table`` a table write takes the address before any
+read. The extra read changes only the bank's select, clock and output,
+which no output uses. Each copy still makes at most one read per cycle, the
+rate that the power figure of Section 9 assumes.
+
+5.3 Mutant 93
+-------------
+
+The draw does not explain the difference between the releases. The sign-off
+command draws 90 mutants over all modules and 60 in control logic, three
+times the 30 and 20 that it needs, and numbers them in that order, so
+numbers 90 to 149 are the control draw. A mutant's rank follows from the
+seed (0 without ``--seed``), the draw, the nearest named signal that it
+feeds, its cell type and its source text. Neither the benches nor
+``--release`` enter it. The design's files are unchanged from ``d444396``
+to ``dbfe21d`` (the RTL is frozen at ``f83a9e8``), and both releases ran
+signoff 1.6d, so both drew the same mutants. Mutant 93, the fourth of the
+control draw, is tried in every run.
+
+Whether it is counted depends on proofs with a time limit. A mutant
+that no run catches is first followed through the design by a model
+checker (ABC ``pdr``), once with the assumptions that a macro with a kit
+RAM's pins is such a RAM and that scan stays off, and once without them.
+Each try may use 8 s of processor time plus 1 s for each MB of model, 10 s
+for the partition. Proved without the assumptions, the mutant is
+equivalent. Proved only with them, it is set aside. Both are replaced by
+the next mutant of the draw and are not counted. A mutant that neither
+these tries nor the equivalence proof (``dprove``, 20 s) settles is a
+survivor and is counted.
+
+The proof without assumptions takes mutant 93 close to its limit, as the
+logs of the runs in the following table show. ABC reports the time of the
+proof alone, while the limit counts the whole process.
+
+====================================  =================  ======================  =========================
+Run                                   Verdict            Proof with assumptions  Proof without assumptions
+====================================  =================  ======================  =========================
+``d444396``, normal and release       not listed         not kept                not kept
+``dbfe21d``, normal                   set aside          not kept                not kept
+``dbfe21d``, release (release_1_1)    survivor, counted  not kept                not kept
+``739f064``, normal                   proved equivalent  proved in 4.32 s        proved in 8.98 s
+``739f064``, release bar              proved equivalent  proved in 4.41 s        proved in 8.95 s
+``ef96c70``, normal                   set aside          proved in 4.42 s        cut at 9.69 s
+``ef96c70``, release bar              set aside          proved in 5.07 s        cut at 9.61 s
+====================================  =================  ======================  =========================
+
+The same proof on the same model ended in time at ``739f064`` and was cut at
+``ef96c70``, whose bench change does not enter the model. The machine's load
+average read 4.8 to 5.3 around the first runs and 8.6 to 10.5 around the
+later ones, with a layout flow on the other cores, and the proof with
+assumptions took up to 5.07 s against 4.32 to 4.41 s. Release 1.1 ran beside
+other jobs and took 3 h 0 min against 2 h 10 min for release 1.0. Its
+reports were not kept, so whether both tries ran out of time there or the
+analysis did not run at all is not known. Either way mutant 93 is counted
+only when the proofs do not finish, and no bench can catch it (Reason A). At release 1.1 it lowered the
+partition's control figure from 18 to 17 of 20, still above the bar of 14.
 
 6 Not checked
 =============
