@@ -402,21 +402,23 @@ times the 30 and 20 that it needs, and numbers them in that order, so
 numbers 90 to 149 are the control draw. A mutant's rank follows from the
 seed (0 without ``--seed``), the draw, the nearest named signal that it
 feeds, its cell type and its source text. Neither the benches nor
-``--release`` enter it. The design's files are unchanged from ``d444396``
-to ``dbfe21d`` (the RTL is frozen at ``f83a9e8``), and both releases ran
-signoff 1.6d, so both drew the same mutants. Mutant 93, the fourth of the
-control draw, is tried in every run.
+``--release`` enter it. The design's files are unchanged from ``d444396`` to
+``dbfe21d``, since the RTL is frozen at ``f83a9e8``. The release records do
+not give the version of the sign-off command, but the runs of Section 5.1,
+on signoff 1.6d, give the same numbers to the same changes as both releases
+(14, 25, 91, 93 and 109 in the partition, 22, 106 and 111 at the top), so
+the draw has not moved. Mutant 93, the fourth of the control draw, is tried
+in every run.
 
-Whether it is counted depends on proofs with a time limit. A mutant
-that no run catches is first followed through the design by a model
-checker (ABC ``pdr``), once with the assumptions that a macro with a kit
-RAM's pins is such a RAM and that scan stays off, and once without them.
-Each try may use 8 s of processor time plus 1 s for each MB of model, 10 s
-for the partition. Proved without the assumptions, the mutant is
-equivalent. Proved only with them, it is set aside. Both are replaced by
-the next mutant of the draw and are not counted. A mutant that neither
-these tries nor the equivalence proof (``dprove``, 20 s) settles is a
-survivor and is counted.
+Whether it is counted depends on proofs with a time limit. A mutant that no
+run catches is first followed through the design by a model checker (ABC
+``pdr``), once with the assumptions that a macro with a kit RAM's pins is
+such a RAM and that scan stays off, and once without them. Each try may use
+8 s of processor time plus 1 s for each MB of model, 10 s for the partition.
+Proved without the assumptions, the mutant is equivalent. Proved only with
+them, it is set aside. Both are replaced by the next mutant of the draw and
+are not counted. A mutant that neither these tries nor the equivalence proof
+(``dprove``, 20 s) settles is a survivor and is counted.
 
 The proof without assumptions takes mutant 93 close to its limit, as the
 logs of the runs in the following table show. ABC reports the time of the
@@ -442,8 +444,9 @@ assumptions took up to 5.07 s against 4.32 to 4.41 s. Release 1.1 ran beside
 other jobs and took 3 h 0 min against 2 h 10 min for release 1.0. Its
 reports were not kept, so whether both tries ran out of time there or the
 analysis did not run at all is not known. Either way mutant 93 is counted
-only when the proofs do not finish, and no bench can catch it (Reason A). At release 1.1 it lowered the
-partition's control figure from 18 to 17 of 20, still above the bar of 14.
+only when the proofs do not finish, and no bench can catch it (Reason A). At
+release 1.1 it lowered the partition's control figure from 18 to 17 of 20,
+still above the bar of 14.
 
 6 Not checked
 =============
