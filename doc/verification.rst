@@ -159,6 +159,10 @@ Run                                        Checks                               
                                            release and 0 from the fourth. A 40-cycle core reset with STATUS
                                            showing CORE_RESET and a table write answered SLVERR, then OKAY
                                            after the release. Both resets together.
+``+test=capacity +seed=11``                Both outputs stalled and both inputs offered at about a third of    none
+                                           the full rate. At least the eight frames each way that the queues
+                                           hold (120 payload and 160 amplitude words) must be taken before an
+                                           input stops, and every word after the release is checked.
 =========================================  ==================================================================  ==============
 
 R5, R8, R10 and R11 are not testbench findings. They are covered by the power
@@ -183,8 +187,10 @@ specification should settle the following points.
 3. Sections 3.4 and 4.2 do not say what happens to a frame whose remaining
    words never arrive after ENABLE is cleared. The bench expects BUSY to stay
    1 and the port to take the remaining words when they come.
-4. The specification gives no capacity of the block, so no run checks how
-   many words the inputs take while both outputs are stalled.
+4. The specification gives no capacity of the block. ``+test=capacity``
+   requires only that the inputs take the eight frames each way that the
+   queues hold while both outputs are stalled, and does not check an exact
+   figure.
 5. Section 3.3 defines the function by the table rule. For rows that break
    it (counts of 2^32 and more), the bench expects the saturation of the
    reference model.
@@ -200,7 +206,7 @@ specification should settle the following points.
 =========
 
 The last run of ``tb/run.sh``, on the RTL frozen at ``f83a9e8`` with the
-bench of commit ``ef96c70``, which adds ``+test=capacity``, gave the results
+bench of commit ``f6da9f4``, which adds ``+test=capacity``, gave the results
 of the following table (Verilator 5.046, ``+period_ns=1.25``). All twelve
 runs together took 4.2 s of wall time, and the build takes about a minute.
 No run fails, so the bench has no pending row.
@@ -265,7 +271,7 @@ With ``+test=test_mode`` the partition's coverage reaches 100.0% of its
 lines and branches with the top-level testbench alone, and its gate-level
 check ran 22 of 22. ``+test=capacity`` was run on the RTL only, in
 ``tb/run.sh``, in the mutant checks of Section 5.1 and in the coverage
-checks of both levels at ``ef96c70``. These give the same figures as before,
+checks of both levels at ``f6da9f4``. These give the same figures as before,
 100.0% of the lines and 99.7% of the branches at the top and 100.0% of both
 in the partition, by the top-level testbench alone. It was not run at gate
 level, because the netlists were not built for this work.
@@ -283,20 +289,20 @@ therefore reproduced with copies of both configurations that lack their
 configurations. The normal runs used ``signoff run signoff/chubut_dm.toml
 --only design,bench,mutants`` and the same for ``dm_partition.toml``, at
 three threads. The figures before the new run (``739f064``) and after it
-(``ef96c70``) are given in the following table, as mutants caught of those
+(``f6da9f4``) are given in the following table, as mutants caught of those
 counted.
 
 ======================  ========  ========  ========  ===============  ========================
 Configuration           Commit    All       Control   Survivors        Replaced
 ======================  ========  ========  ========  ===============  ========================
 Top                     739f064   29 of 30  18 of 20  22, 106, 111     96, 99 proved equivalent
-Top                     ef96c70   30 of 30  18 of 20  106, 111         96, 99 proved equivalent
+Top                     f6da9f4   30 of 30  18 of 20  106, 111         96, 99 proved equivalent
 Top, release bar        739f064   29 of 30  18 of 20  22, 106, 111     96, 99 proved equivalent
-Top, release bar        ef96c70   30 of 30  18 of 20  106, 111         96, 99 proved equivalent
+Top, release bar        f6da9f4   30 of 30  18 of 20  106, 111         96, 99 proved equivalent
 Partition               739f064   30 of 30  19 of 20  109              93 proved equivalent
-Partition               ef96c70   30 of 30  19 of 20  109              93 set aside
+Partition               f6da9f4   30 of 30  19 of 20  109              93 set aside
 Partition, release bar  739f064   28 of 30  18 of 20  14, 25, 91, 109  93 proved equivalent
-Partition, release bar  ef96c70   28 of 30  18 of 20  14, 25, 91, 109  93 set aside
+Partition, release bar  f6da9f4   28 of 30  18 of 20  14, 25, 91, 109  93 set aside
 ======================  ========  ========  ========  ===============  ========================
 
 The release runs of both levels gave SIGNOFF PASS at release 1.0 (the top at
@@ -432,12 +438,12 @@ Run                                   Verdict            Proof with assumptions 
 ``dbfe21d``, release (release_1_1)    survivor, counted  not kept                not kept
 ``739f064``, normal                   proved equivalent  proved in 4.32 s        proved in 8.98 s
 ``739f064``, release bar              proved equivalent  proved in 4.41 s        proved in 8.95 s
-``ef96c70``, normal                   set aside          proved in 4.42 s        cut at 9.69 s
-``ef96c70``, release bar              set aside          proved in 5.07 s        cut at 9.61 s
+``f6da9f4``, normal                   set aside          proved in 4.42 s        cut at 9.69 s
+``f6da9f4``, release bar              set aside          proved in 5.07 s        cut at 9.61 s
 ====================================  =================  ======================  =========================
 
 The same proof on the same model ended in time at ``739f064`` and was cut at
-``ef96c70``, whose bench change does not enter the model. The machine's load
+``f6da9f4``, whose bench change does not enter the model. The machine's load
 average read 4.8 to 5.3 around the first runs and 8.6 to 10.5 around the
 later ones, with a layout flow on the other cores, and the proof with
 assumptions took up to 5.07 s against 4.32 to 4.41 s. Release 1.1 ran beside

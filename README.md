@@ -66,7 +66,7 @@ typical timing view only and are estimates.
 | Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 46.1 / 46.1 ps, top 52.4 / 50.9 ps | `make clock-slew`, release_1_1 |
 | Throughput, matcher and dematcher | >= 12.8 G amplitudes/s | 12.800 and 12.800 | bench test=workload |
 | Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim, release_1_1 |
-| Mutants | 26 of 30, 14 of 20 in control | release bars: partition 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20 at release 1.1; with the top-level testbench alone at ef96c70, partition 28 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | sign-off mutants, release_1_1; verification description, Section 5.1 |
+| Mutants | 26 of 30, 14 of 20 in control | release bars: partition 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20 at release 1.1; with the top-level testbench alone at f6da9f4, partition 28 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | sign-off mutants, release_1_1; verification description, Section 5.1 |
 | Coverage | 90% of lines and branches | at the release, by the top-level testbench alone: partition 100% and 100%, top 100% and 99.7% | sign-off coverage, release_1_1 |
 | Transit, port register to partition register and back | at most 5 cycles | 3 to 4 | `make transit` |
 | Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 56.0% on the final database (2,323 of 4,149 um2) | release_1_1 |
