@@ -260,7 +260,7 @@ proc report_balance {report label offsets} {
     dict for {name offset} $offsets {
       lappend values [expr {abs([dict get $offset $corner])}]
     }
-    dict set worst $corner [tcl::mathop::max {*}$values]
+    dict set worst $corner [lindex [lsort -real $values] end]
   }
   dict for {name offset} $offsets {
     puts $report [format "balance %-8s %-12s slow %+6.1f ps  fast %+6.1f ps" $label $name \
