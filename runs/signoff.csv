@@ -22,15 +22,15 @@ dm_partition,bench_dematch_gamps,12.8
 dm_partition,bench_match_gamps,12.8
 dm_partition,bench_window_from_ns,36680
 dm_partition,bench_window_to_ns,37080
-dm_partition,cell_area_um2,2226.76
+dm_partition,cell_area_um2,2215.55
 dm_partition,core_area_um2,17287.5
 dm_partition,die_area_um2,17901
 dm_partition,excepted_endpoints,0
 dm_partition,exceptions,4
-dm_partition,hold_slack_ns,0.006214
+dm_partition,hold_slack_ns,0.003767
 dm_partition,period_ns,1.25
-dm_partition,power_mw,12.8834
-dm_partition,setup_slack_ns,0.116423
+dm_partition,power_mw,12.7344
+dm_partition,setup_slack_ns,0.128271
 dm_partition,synth_cells,15195
 dm_partition,timed_endpoints,12096
-dm_partition,wire_length_um,137949
+dm_partition,wire_length_um,132986
