@@ -361,6 +361,53 @@ if {$step eq "balance"} {
 # Repair
 # ------------------------------------------------------------------------------
 
+# The partition's view gives its outputs the 30 fF load budget as
+# max_capacitance. The timer here counts no violation at those pins, which
+# sign-off does, so the loads are measured directly, and a net within 5% of
+# the budget gets a buffer at the partition pin that takes over its loads.
+proc view_budget {} {
+  set view [lindex $::env(SLOW_LIB_FILES) end]
+  set file [open $view]
+  set text [read $file]
+  close $file
+  if {![regexp {max_capacitance : ([0-9.eE+-]+);} $text -> budget]} {
+    utl::error FLW 991 "no output load budget in $view"
+  }
+  return $budget
+}
+
+proc over_budget_pins {} {
+  set limit [expr {0.95 * [view_budget]}]
+  set scene [sta::cmd_scene]
+  set found {}
+  foreach pin [get_pins u_part_*/*] {
+    if {[get_property $pin direction] ne "output"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set load [expr {[$net capacitance $scene max] * 1e15}]
+    if {$load > $limit} {
+      lappend found [list [get_full_name $pin] $load]
+    }
+  }
+  return $found
+}
+
+proc buffer_partition_output {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  set loads {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  set base [string map {/ _ [ _ ] _} $name]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${base}_budget -net_name ${base}_budget_net
+}
+
 # ECO_ACTIONS lists what this mode and corner repairs, in order: clock (clock
 # pin slew, at typical), design (slew and capacitance), setup, hold. An
 # action runs only on a miss of the sign-off bar, so that a clean database
@@ -387,7 +434,9 @@ if {$step eq "repair"} {
         set miss [llength [slow_clock_pins $::env(ECO_CLOCK_SLEW)]]
       }
       design {
-        set miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        set over_budget [over_budget_pins]
+        set miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                        [llength $over_budget]}]
       }
       setup {
         set miss [expr {[sta::worst_slack_cmd max] < 0.0}]
@@ -438,6 +487,12 @@ if {$step eq "repair"} {
       }
       design {
         log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+        foreach item $over_budget {
+          lassign $item pin load
+          buffer_partition_output $pin
+          puts $report [format "repair  %-6s %-8s design %s drives %.2f fF, buffered at the pin" \
+            $mode $corner $pin $load]
+        }
       }
       setup {
         log_cmd repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
