@@ -173,6 +173,11 @@ was 26.3 fF (``didx_data`` of ``u_part_e4``) and ``seq_data[8]`` of
 slew at the pin is where the view and flat timing split, since the top's
 wire degrades it further before the next gate.
 
+The partition's view carries the budget as the outputs' ``max_capacitance``,
+which the top's sign-off checks. The top's ECO stage puts a ``BUFx4`` at
+the pin of every output whose load comes within 5% of the budget, which in
+release 1.2 were five nets of 28.8 to 30.7 fF (release_1_2).
+
 3 Top
 =====
 

@@ -11,25 +11,32 @@ and two dematcher engines with their own table copies in 16 SRAM macros
 
 ![Routed top level](runs/img/top_6_final.png)
 
-**Status: signed off, release 1.1 (commit dbfe21d).** One `make signoff`
-from a clean checkout of dbfe21d with an empty build folder (release_1_1,
-3 h 0 min) gave SIGNOFF PASS on the partition (28 checks) and the top (29
-checks), and every own check passed. `signoff run --release` then gave
-SIGNOFF PASS on both levels in the same checkout, and `make handoff` built
-the 34 hand-off views, running `make lib-compare` inside it, which passes:
-the top's timing view agrees with flat timing over both levels within
-2.0 ps at SS and 1.4 ps at FF. Release 1.1 rewrites the timing views of both
-levels (integration notes, Section 6) and rebuilds the top from the
-partition's new view; the partition's database is that of release 1.0. The
-commits after dbfe21d renew `runs/signoff.csv` from the release run and
-change the comparison script's AXI lines and documents only. A change of the
-view writer and of the top's SDC (bec9c92) was built once from a clean
-checkout and reverted (partition_view_trace, Section 4), so the
-flow and constraints on the main branch are those of dbfe21d.
-`signoff/pending` is empty.
+**Status: signed off, release 1.2 (commit 921ddef).** `make signoff` at
+921ddef gave SIGNOFF PASS on the partition (28 checks) and the top (29
+checks), and every own check passed, `make part-compare` and `make
+lib-compare` among them (release_1_2). `signoff run --release` gave SIGNOFF
+PASS on both levels in the same checkout. The build started from an empty
+folder at 46190d8, whose top failed one capacitance check, and after the ECO
+fix of 921ddef `make signoff` ran again in that folder, where only the ECO
+stage was redone: the release was not built from an empty folder in one run
+at its own commit (release_1_2, Section 1). Release 1.2 places every
+partition port's first cell beside its pin (at most 7.2 um away), gives the
+outputs a 30 fF load budget (Floorplan and Clocking, Section 2.5), writes
+the views of both levels anew, and balances the clock on the routed top.
+The commits after 921ddef change documents and run records only.
+`signoff/pending` holds one row of the project's own, the partition's hold
+margin, and nothing that the sign-off command judges.
 
 Releases are named by their commit; a clone of the repository carries no
 tags.
+
+Closed in release 1.2: the partition's timing view agrees with flat timing
+at every pin of the eight copies within 3.4 ps for setup and 3.2 ps for hold
+at SS, and 3.5 / 1.9 ps at FF, in both modes (`make part-compare`, which
+failed at 8 of 58 pin groups in release 1.1, worst -37.4 / +30.2 ps). The
+floorplan check fails on any port cell more than 15 um from its pin. The
+top's ECO stage measures the clock balance on the routed, extracted top and
+delays partitions that are off by more than 20 ps; in this build none was.
 
 Closed in release 1.1: the top's Liberty views, which release 1.0 handed off
 with `make lib-compare` failing, now agree with flat timing over both levels
@@ -53,32 +60,33 @@ typical timing view only and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_1 (database as partition_route_sixth) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_1 |
-| Setup at SS, partition | WNS >= 0 at 1.25 ns | +116.4 ps | release_1_1 |
-| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +6.2 ps in both modes | release_1_1 |
-| Setup at SS, top | WNS >= 0 | +43.5 ps | release_1_1 |
-| Hold, top, SS / FF | >= 0 | +30.3 / +10.3 ps in both modes, read with the partition views' early arcs | release_1_1 |
-| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +28.9 ps, hold +30.6 ps SS and +6.2 ps FF; shift hold +30.6 ps SS and +6.2 ps FF | `make flat-timing`, release_1_1 |
-| Transition limit (sign-off, and own check behind the partition pins) | 320 ps at every pin, SS | sign-off electrical check passes; 0 pins over in flat timing | release_1_1 |
-| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 18.6 ps at SS, 21.6 ps at FF | `make top-clock-report`, release_1_1 |
-| Clock pin slew (sign-off) | 60 ps | partition 17.5 ps, top 31.3 ps | release_1_1 |
-| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 46.1 / 46.1 ps, top 52.4 / 50.9 ps | `make clock-slew`, release_1_1 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_2 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_2 |
+| Setup at SS, partition | WNS >= 0 at 1.25 ns | +128.3 ps | release_1_2 |
+| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +3.8 ps in both modes: the 5 ps margin is not kept (release 1.1: +6.2 ps) | release_1_2 |
+| Setup at SS, top | WNS >= 0 | +78.6 ps | release_1_2 |
+| Hold, top, SS / FF | >= 0 | +23.4 / +8.7 ps in both modes, read with the partition views' early arcs | release_1_2 |
+| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +61.6 ps, hold +22.5 ps SS and +3.8 ps FF; shift hold +22.5 ps SS and +3.8 ps FF | `make flat-timing`, release_1_2 |
+| Transition limit (sign-off, and own check behind the partition pins) | 320 ps at every pin, SS | sign-off electrical check passes; 0 pins over in flat timing | release_1_2 |
+| Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 20.7 ps at SS, 22.8 ps at FF on the final top; the routed balance stage added nothing | `make top-clock-report`, release_1_2 |
+| Clock pin slew (sign-off) | 60 ps | partition 16.6 ps, top 37.8 ps | release_1_2 |
+| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 59.4 / 59.9 ps, top 49.1 / 46.2 ps | `make clock-slew`, release_1_2 |
 | Throughput, matcher and dematcher | >= 12.8 G amplitudes/s | 12.800 and 12.800 | bench test=workload |
-| Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim, release_1_1 |
+| Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim, release_1_2 |
 | Mutants | 26 of 30, 14 of 20 in control | release bars: partition 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20 at release 1.1; with the top-level testbench alone at f6da9f4, partition 28 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | sign-off mutants, release_1_1; verification description, Section 5.1 |
 | Coverage | 90% of lines and branches | at the release, by the top-level testbench alone: partition 100% and 100%, top 100% and 99.7% | sign-off coverage, release_1_1 |
 | Transit, port register to partition register and back | at most 5 cycles | 3 to 4 | `make transit` |
-| Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 56.0% on the final database (2,323 of 4,149 um2) | release_1_1 |
-| SLVT share (own check) | at most 32% of cells | 5.77% overall, partition 5.59%, top 7.15% | `make slvt-share`, release_1_1 |
-| Static IR drop | 1% partition, 2% top (3% shared) | 0.65% partition, 1.75% top | sign-off ir, release_1_1 |
-| Power from the workload | recorded | 12.88 mW a partition, 107.9 mW for the block | sign-off power, release_1_1 |
+| Partition utilization (own check) | 54% of the area left by macros and halos, 2 points of growth | 55.7% on the final database (2,311 of 4,149 um2) | release_1_2 |
+| SLVT share (own check) | at most 32% of cells | 5.62% overall, partition 5.43%, top 7.18% | `make slvt-share`, release_1_2 |
+| Static IR drop | 1% partition, 2% top (3% shared) | 0.47% partition, 1.73% top | sign-off ir, release_1_2 |
+| Power from the workload | recorded | 12.73 mW a partition, 106.8 mW for the block | sign-off power, release_1_2 |
 | DRC and LVS | clean | both levels pass (the top's deck on a sample of windows) | sign-off drc, lvs |
-| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, longest 1,321 flops, 21,125 scan flops | `make scan-shift`, release_1_1 |
-| Top timing view against flat timing (own check) | every arc within 5 ps, setup and hold, SS and FF, `func` and the scan ports in `shift` | worst 2.0 ps at SS, 1.4 ps at FF in `func`; 2.0 / 1.3 ps in `shift` | `make lib-compare`, release_1_1 |
-| Partition timing view against flat timing at the eight copies (own check) | the same, at every pin | FAIL as a listed miss: worst setup -37.4 / +28.2 ps, hold +30.2 / +15.7 ps (SS / FF), at 8 of 58 pin groups | `make part-compare`, release_1_1 |
+| Scan shift through 16 chains (own check) | every chain shifts | 16 of 16, longest 1,321 flops, 21,125 scan flops | `make scan-shift`, release_1_2 |
+| Top timing view against flat timing (own check) | every arc within 5 ps, setup and hold, SS and FF, `func` and the scan ports in `shift` | worst 0.8 ps at SS, 0.5 ps at FF in both modes | `make lib-compare`, release_1_2 |
+| Partition timing view against flat timing at the eight copies (own check) | the same, at every pin | PASS: worst setup 3.4 / 3.5 ps, hold 3.2 / 1.9 ps (SS / FF) in both modes, at all 58 pin groups (release 1.1: FAIL at 8, worst -37.4 ps) | `make part-compare`, release_1_2 |
 | Four-state reset check (own check) | no control output unknown | 0 failures on both final netlists | `make reset-xcheck-netlist` |
 | Partition port budgets (own check) | SDC, sign-off configuration and specification agree | 0 differences | `make budget-check` |
+| Partition port cells (own check) | first cell within 15 um of its pin (Floorplan and Clocking, Section 2.5) | at most 7.2 um, 329 ports (release 1.1: 81.1 um) | `make check-floorplan-part`, release_1_2 |
 | Channels between partitions (own check) | at most 10 um | 9.18 um | `make check-floorplan` |
 | Keep-out 30 x 30 um (own check) | clear of cells and M1 to M7 wires | clear of cells, blocked on M1 to M7 | `make check-floorplan` |
 
@@ -98,40 +106,35 @@ the top.
 
 ## Open points
 
-- The partition's timing view differs from flat timing beyond the 5 ps of
-  `make part-compare` at 8 of its 58 pin groups (release_1_1, Section 3.2;
-  integration notes, Section 6.5), which fails as a listed miss. The worst
-  are `idx_data[*]`, -37.4 ps for setup and +30.2 ps for hold at SS, and
-  `didx_valid` of `u_part_e4`, +28.2 ps for setup at FF. Three causes are
-  traced in the run record partition_view_trace. Six port buffers stand 35 to
-  81 um inside the partition, and a Liberty pin cannot carry the wire in
-  front of them. The output tables were timed at a stale load. The
-  partitions' `scan_out` is held low in the flat netlist only. In a scratch
-  layout with those six buffers beside their pins, and with the writer and
-  SDC of bec9c92, every pin group agreed within 5 ps except `seq_data[8]`
-  of one copy at FF (+6.2 ps for setup). Closing this needs a layout change
-  of the partition (port buffers at their pins) and a rebuild of both
-  levels. The top's view, which the chip reads, agrees within 2.0 ps, and
-  flat timing covers these paths of the top.
-- The top's clock balance is set before routing on estimated wires. The
-  rebuild at bec9c92 came out 31.9 ps at FF for `u_part_w4` against the
-  30 ps limit, where release 1.1 read 21.6 ps, because the hub registers'
-  routed latency moved by 12 to 16 ps between the two builds
-  (partition_view_trace, Section 4). A balance made on the routed
-  top was not written.
-- The top's setup margin is +43.5 ps at SS, still on `axi_clk_en` into the
+- Release 1.2 was not built from an empty folder in one run at its commit:
+  `make signoff` at 921ddef redid only the ECO stage on the build of
+  46190d8 (release_1_2, Section 1).
+- Partition hold at FF is +3.8 ps, below the 5 ps kept for flat timing
+  (release 1.1: +6.2 ps), on a port register's scan path into a queue
+  entry. Flat timing reads +3.8 ps as well. No repair was tried.
+- The partition's clock slew at the leaf buffer `clkbuf_leaf_13_clk_ports`
+  is 59.9 ps at FF against the 60 ps limit.
+- The routed balance stage reads SS and FF in one session and put the FF
+  offsets 6.1 ps earlier than the one-corner clock report; the cause was not
+  traced. It added nothing in release 1.2.
+- Why the hub registers' routed latency moved 12 to 16 ps between release
+  1.1 and bec9c92 is read from the recorded figures only, since both
+  databases were lost (release_1_2, Section 4.2).
+- The top's setup margin is +78.6 ps at SS, on `axi_clk_en` into the
   AXI clock gate, whose 240 um wire lost 72 ps to the transition limit in
   release 1.0 (release_run, Section 4). No fix was tried.
-- Partition utilization stands exactly at its limit (55.99%).
+- Partition utilization is 55.7% against its 56.0% limit.
 - The top's scan chains are not regrouped by clock leaf, as the
   partition's are, so the top carries many hold buffers on scan inputs.
-- The post-route ECO stage found nothing to repair on the release top and
-  copied it; its one repair so far was on a copy of the third route
-  (runs/top_eco_trial.rst).
-- Mutants that survive at the release bars, with the reason that no run of
-  the top-level testbench reaches them, are listed in the verification
-  description, Section 5: three at the top, five in the partition, one of
-  which (93) the earlier release runs did not list.
+- The ECO stage's timer counts no violation at the partition view's
+  `max_capacitance`, so the stage measures the partition outputs' loads
+  itself and buffered five of 28.8 to 30.7 fF in release 1.2.
+- Mutants that survive at the release bars, each with the reason from the
+  RTL that no sequence at the ports tells it from the design, are listed in
+  the verification description, Section 5: two at the top and five in the
+  partition. `+test=capacity` catches the third top survivor of release 1.1.
+  Whether mutant 93 is counted depends on whether the sign-off command's
+  proof of it ends within its time limit on the machine's load.
 - The timing views carry their early arcs as a second, conditional arc;
   only OpenSTA and OpenROAD were tried as readers (integration notes,
   Section 6.1). The TT views are compared by no check.
@@ -141,7 +144,8 @@ the top.
 | Version | Commit | Sign-off | Open |
 |---|---|---|---|
 | 1.0 | 128f628 | `make signoff` from a clean checkout: SIGNOFF PASS on both levels and every own check passes; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 30 files (release_run) | the top's timing view differs from flat timing (`make lib-compare` fails, 52 differences at each corner), and the points that stay open above |
-| 1.1 | dbfe21d | `make signoff` from a clean checkout: SIGNOFF PASS on both levels and every own check passes; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 34 files with `make lib-compare` passing in it; timing views of both levels rewritten (release_1_1) | the points above |
+| 1.1 | dbfe21d | `make signoff` from a clean checkout: SIGNOFF PASS on both levels and every own check passes; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 34 files with `make lib-compare` passing in it; timing views of both levels rewritten (release_1_1) | `make part-compare` failing at 8 of 58 pin groups |
+| 1.2 | 921ddef | `make signoff`: SIGNOFF PASS on both levels and every own check passes, `make part-compare` and `make lib-compare` among them; `signoff run --release` SIGNOFF PASS on both levels; @HANDOFFROW@ (release_1_2) | the build was not one run from an empty folder at 921ddef; partition hold margin +3.8 ps; and the points above |
 
 ## Test command
 
@@ -160,8 +164,10 @@ each level and the project's own checks. The partition runs at 8 threads
 and the top at 10 (`PART_THREADS`, `TOP_THREADS`), the counts of the
 recorded runs, since placement and routing repeat exactly only at a fixed
 count. It took 2 h 10 min in release_run, and 3 h 0 min in release_1_1 with other runs beside it, and runs outside CI. `make handoff`
-then writes the top's views, runs `make lib-compare`, stops if it fails, and collects the views for chip integration into
-`build/handoff`, with a manifest of checksums (integration notes, Section 6). `make part-compare` compares the partition's view at the top.
+then writes the top's views, runs `make lib-compare` and `make
+part-compare`, stops if either fails, and collects the views for chip
+integration into `build/handoff`, with a manifest of checksums (integration
+notes, Section 6).
 
 ## Tools
 
