@@ -255,7 +255,12 @@ Scan shift                               16 of 16 chains               16 of 16 
 The own checks of ``make signoff`` (reset check, SLVT share, clock slew,
 flat timing, scan shift, budget check, floorplan check, transit, clock
 report, top views, ``make lib-compare`` and ``make part-compare``) all
-passed, and the run exited with status 0. @HANDOFF@
+passed, and the run exited with status 0. ``make handoff`` then built the 34
+hand-off files in the same checkout, with ``make lib-compare`` and ``make
+part-compare`` passing inside it (manifest commit 921ddef, no ``-dirty``
+mark). ``signoff run --release`` gave SIGNOFF PASS on the partition (28
+checks; survivors 14, 25, 91 and 109) and the top (29 checks; survivors 106 and 111,
+as in the verification description, Section 5).
 
 6 Open
 ======

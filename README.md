@@ -15,7 +15,9 @@ and two dematcher engines with their own table copies in 16 SRAM macros
 921ddef gave SIGNOFF PASS on the partition (28 checks) and the top (29
 checks), and every own check passed, `make part-compare` and `make
 lib-compare` among them (release_1_2). `signoff run --release` gave SIGNOFF
-PASS on both levels in the same checkout. The build started from an empty
+PASS on both levels in the same checkout, and `make handoff` built the 34
+hand-off views with both comparisons passing inside it (manifest commit
+921ddef, no `-dirty` mark). The build started from an empty
 folder at 46190d8, whose top failed one capacitance check, and after the ECO
 fix of 921ddef `make signoff` ran again in that folder, where only the ECO
 stage was redone: the release was not built from an empty folder in one run
@@ -145,7 +147,7 @@ the top.
 |---|---|---|---|
 | 1.0 | 128f628 | `make signoff` from a clean checkout: SIGNOFF PASS on both levels and every own check passes; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 30 files (release_run) | the top's timing view differs from flat timing (`make lib-compare` fails, 52 differences at each corner), and the points that stay open above |
 | 1.1 | dbfe21d | `make signoff` from a clean checkout: SIGNOFF PASS on both levels and every own check passes; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 34 files with `make lib-compare` passing in it; timing views of both levels rewritten (release_1_1) | `make part-compare` failing at 8 of 58 pin groups |
-| 1.2 | 921ddef | `make signoff`: SIGNOFF PASS on both levels and every own check passes, `make part-compare` and `make lib-compare` among them; `signoff run --release` SIGNOFF PASS on both levels; @HANDOFFROW@ (release_1_2) | the build was not one run from an empty folder at 921ddef; partition hold margin +3.8 ps; and the points above |
+| 1.2 | 921ddef | `make signoff`: SIGNOFF PASS on both levels and every own check passes, `make part-compare` and `make lib-compare` among them; `signoff run --release` SIGNOFF PASS on both levels; `make handoff` 34 files with `make lib-compare` and `make part-compare` passing in it (release_1_2) | the build was not one run from an empty folder at 921ddef; partition hold margin +3.8 ps; and the points above |
 
 ## Test command
 
