@@ -42,7 +42,7 @@ The build took two steps in one build folder:
 2. The ECO stage now measures every partition output's load and buffers
    those within 5% of the budget at the pin (921ddef, which also holds the
    top's renewed rows of ``runs/signoff.csv``). The clone was moved on to
-   921ddef and ``make signoff`` ran again in the same build from 21:24 UTC.
+   921ddef and ``make signoff`` ran again in the same build from 21:21 UTC to 22:43 UTC.
    By their content stamps the partition and the top up to its routed
    database were not rebuilt, and the ECO stage, the sign-off runs and
    every own check ran again.
@@ -91,9 +91,11 @@ supply pins. Every port buffer is now released.
 The placement picture (``runs/img/partition_final.png``, the flow's final
 report image) shows the port logic and its queues in the west column beside
 the pins and the engines in their columns between the banks, as before.
-The worst setup paths at the slow corner are the output paths through the
-port registers (``didx_valid`` +145 ps after placement) and the engines'
-state loops, none of them between a port register and its queue.
+The worst setup paths of the partition's sign-off at SS are the output
+paths from the port registers to the pins under the 30 fF load
+(``idx_rptr[5]`` +128.3 ps, then ``seq_data``), within the output budget.
+The sign-off report lists no path between a port register and its queue
+among them.
 
 The dummy loads of the tree builder were left out (83 cells, 8.2 um2 in
 release 1.1) to keep the port buffers inside the utilization limit. The
