@@ -39,7 +39,8 @@ PART_STAGE_place  = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/common/scan_s
                     $(FLOW_ROOT)/flow/partition/post_global_place.tcl
 PART_STAGE_cts    = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/partition/pre_cts.tcl \
                     $(FLOW_ROOT)/flow/partition/post_cts.tcl $(FLOW_ROOT)/flow/partition/scan_reorder.tcl
-PART_STAGE_route  = $(PART_SETTINGS)
+PART_STAGE_route  = $(PART_SETTINGS) $(PART_SDC) $(FLOW_ROOT)/flow/partition/dm_partition_shift.sdc \
+                    $(FLOW_ROOT)/flow/partition/eco.tcl $(FLOW_ROOT)/flow/top/eco.tcl
 PART_STAGE_final  = $(PART_SETTINGS)
 PART_STAGE_views  = $(FLOW_ROOT)/flow/partition/write_views.tcl $(FLOW_ROOT)/flow/common/liberty_views.tcl $(PART_SDC)
 
@@ -84,8 +85,68 @@ $(PART_WORK)/place_report.txt: $(PART_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/com
 $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_STAMPS)/cts.sha1
 	$(PART_ORFS) do-cts
 
+# The routed partition then goes through the hold ECO below, and its result
+# is 5_route.odb, which the final stage reads. The flow's own routed database
+# stays as 5_4_routed.odb. A failed ECO leaves no 5_route.odb behind.
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/route.sha1
+	rm -f $@ $(PART_RESULTS)/5_4_routed.odb
 	$(PART_ORFS) do-route
+	mv $@ $(PART_RESULTS)/5_4_routed.odb
+	$(PART_ECO_STEPS)
+	cp $(PART_ECO_RESULT) $@
+
+# ------------------------------------------------------------------------------
+# Hold ECO of the routed partition
+# ------------------------------------------------------------------------------
+
+# flow/partition/eco.tcl gives the reason. One mode at FF a session repairs
+# hold below the margin on the extracted wires, then the changed cells are
+# legalised and routed again, and the result is extracted and timed again in
+# both modes at FF and SS. The report is $(PART_ECO_REPORT). part-eco runs
+# the ECO again on the routed database as it stands.
+PART_ECO_OBJECTS = $(PART_WORK)/objects/asap7/dm_partition/eco
+PART_ECO_REPORT  = $(PART_WORK)/reports/asap7/dm_partition/eco/eco.rpt
+PART_ECO_RESULT  = $(PART_ECO_OBJECTS)/5_5_eco.odb
+PART_ECO_ORFS    = $(PART_ORFS) FLOW_VARIANT=eco ECO_REPORT=$(PART_ECO_REPORT).new \
+                     ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=60
+PART_ECO_OWN     = $(PART_ECO_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/partition/eco.tcl
+PART_ECO_COMMON  = $(PART_ECO_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/top/eco.tcl
+
+# Hold slack in ps below which an endpoint is repaired: the 5 ps kept for
+# flat timing, and 3 ps for the new wires and the neighbours that the router
+# moves.
+PART_ECO_HOLD_MARGIN = 8
+
+define PART_ECO_STEPS
+rm -rf $(PART_ECO_OBJECTS) $(dir $(PART_ECO_REPORT))
+	mkdir -p $(PART_ECO_OBJECTS) $(dir $(PART_ECO_REPORT))
+	echo "Partition hold ECO, margin $(PART_ECO_HOLD_MARGIN) ps" > $(PART_ECO_REPORT).new
+	$(PART_ECO_COMMON) ECO_STEP=extract ECO_INPUT=$(PART_RESULTS)/5_4_routed.odb \
+	  ECO_SPEF=$(PART_ECO_OBJECTS)/routed.spef RUN_LOG_NAME_STEM=eco_extract run
+	$(PART_ECO_OWN) ECO_STEP=repair ECO_MODE=func CORNERS=fast ECO_INPUT=$(PART_RESULTS)/5_4_routed.odb \
+	  ECO_OUTPUT=$(PART_ECO_OBJECTS)/5_4_repair_1.odb ECO_SPEF=$(PART_ECO_OBJECTS)/routed.spef \
+	  RUN_LOG_NAME_STEM=eco_repair_func run
+	$(PART_ECO_OWN) ECO_STEP=repair ECO_MODE=shift CORNERS=fast ECO_INPUT=$(PART_ECO_OBJECTS)/5_4_repair_1.odb \
+	  ECO_OUTPUT=$(PART_ECO_OBJECTS)/5_4_repair_2.odb ECO_SPEF=$(PART_ECO_OBJECTS)/routed.spef \
+	  RUN_LOG_NAME_STEM=eco_repair_shift run
+	$(PART_ECO_COMMON) ECO_STEP=route ECO_INPUT=$(PART_ECO_OBJECTS)/5_4_repair_2.odb \
+	  ECO_OUTPUT=$(PART_ECO_RESULT) RUN_LOG_NAME_STEM=eco_route run
+	test -f $(PART_ECO_RESULT) || cp $(PART_RESULTS)/5_4_routed.odb $(PART_ECO_RESULT)
+	$(PART_ECO_COMMON) ECO_STEP=extract ECO_INPUT=$(PART_ECO_RESULT) \
+	  ECO_SPEF=$(PART_ECO_OBJECTS)/eco.spef RUN_LOG_NAME_STEM=eco_extract_after run
+	for view in func:fast shift:fast func:slow shift:slow; do \
+	  $(PART_ECO_OWN) ECO_STEP=report ECO_LABEL=after ECO_MODE=$${view%:*} CORNERS=$${view#*:} \
+	    ECO_INPUT=$(PART_ECO_RESULT) ECO_SPEF=$(PART_ECO_OBJECTS)/eco.spef \
+	    RUN_LOG_NAME_STEM=eco_after_$${view%:*}_$${view#*:} run || exit 1; \
+	done
+	mv $(PART_ECO_REPORT).new $(PART_ECO_REPORT)
+	cat $(PART_ECO_REPORT)
+endef
+
+.PHONY: part-eco
+
+part-eco:
+	$(PART_ECO_STEPS)
 
 $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(PART_STAMPS)/final.sha1
 	$(PART_ORFS) do-finish
