@@ -52,6 +52,21 @@ proc read_views {corner {sta_corner ""}} {
   }
 }
 
+# Reads the SPEF for every corner of the session. With two corners loaded,
+# one read_spef without -corner left the fast corner's clock 6.1 ps early
+# against a session of that corner alone (balance step on the release 1.2
+# top, u_part_w4 -16.7 against -22.8 ps); read once for each corner, the two
+# agreed.
+proc read_parasitics {spef} {
+  if {[info exists ::eco_corners]} {
+    foreach corner $::eco_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
 # The flow's setting that frees scan_en and test_mode is dropped, so each
 # SDC sets its own mode. A SPEF named placement stands for estimated wires,
 # to try a step on a database that is not routed yet. The SDC is read after the SPEF, since port budgets
@@ -62,7 +77,7 @@ proc constrain {mode spef} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
   } else {
-    read_spef $spef
+    read_parasitics $spef
   }
   unset -nocomplain ::env(FLOW_SCAN_PATHS_TIMED)
   set ::clock_tree_built 1
@@ -73,7 +88,7 @@ proc constrain {mode spef} {
   set ::sta_recovery_removal_checks_enabled 1
   set ::sta_gated_clock_checks_enabled 1
   if {$spef ne "placement"} {
-    read_spef $spef
+    read_parasitics $spef
   }
 }
 
@@ -281,8 +296,9 @@ proc add_delay {name index} {
 }
 
 if {$step eq "balance"} {
-  define_corners slow fast
-  foreach corner {slow fast} {
+  set ::eco_corners {slow fast}
+  define_corners {*}$::eco_corners
+  foreach corner $::eco_corners {
     read_views $corner $corner
   }
   read_db $::env(ECO_INPUT)
