@@ -126,6 +126,65 @@ dict for {leaf_name registers} $port_registers {
 utl::info FLW 953 "$moved input port registers on [dict size $port_registers] early leaf buffers"
 
 # ------------------------------------------------------------------------------
+# Feeds of the early leaf buffers
+# ------------------------------------------------------------------------------
+
+# The early leaf buffers stand along the west edge, and in release 1.2 one
+# tree buffer fed 13 of them and two tree buffers, up to 42 um away. The
+# farthest input, clkbuf_leaf_13_clk_ports/A, switched in 59.9 ps at FF, and
+# in 60.1 ps once the hold ECO had routed again around it, against the 60 ps
+# limit. A feed of more than split_above early leaf buffers is therefore
+# split: the half farther from its driver moves to a copy of the driver, fed
+# from the driver's own input net and placed at the centre of that half, so
+# that no wire of the feed carries more than half the early leaf buffers and
+# the registers stay at the same tree level.
+set split_above 6
+set feeds [dict create]
+foreach leaf_name [dict keys $port_registers] {
+  set buffer [$block findInst ${leaf_name}_ports]
+  if {$buffer eq "NULL"} continue
+  dict lappend feeds [[[$buffer findITerm A] getNet] getName] $buffer
+}
+set split 0
+dict for {feed_name buffers} $feeds {
+  if {[llength $buffers] <= $split_above} continue
+  set feed   [$block findNet $feed_name]
+  set driver [[$feed getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set by_distance {}
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] x y
+    lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $buffer]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 [expr {[llength $buffers] / 2 - 1}]]
+  set x 0
+  set y 0
+  foreach item $far {
+    lassign [[lindex $item 1] getLocation] item_x item_y
+    incr x $item_x
+    incr y $item_y
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block ${feed_name}_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach item $far {
+    set pin [[lindex $item 1] findITerm A]
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  utl::info FLW 954 [format "%s: %d of %d early leaf buffers moved to %s" $feed_name \
+                       [llength $far] [llength $buffers] [$copy getName]]
+  incr split
+}
+if {!$split} {
+  utl::warn FLW 955 "no feed of more than $split_above early leaf buffers was found to split"
+}
+
+# ------------------------------------------------------------------------------
 # Scan order
 # ------------------------------------------------------------------------------
 
