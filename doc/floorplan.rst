@@ -361,6 +361,16 @@ The output minimum asks the partition to hold its data until a hub register
 whose clock lags by the full balance has taken it. The budgets are the same
 for every instance and both orientations.
 
+The partition's own 5 ps of hold margin is set on the routed database. The
+flow repairs hold after global routing to a 10 ps margin, with both
+corners in one session and estimated wires, and the detailed router's wires
+and the extracted tree then take up to 6 ps of it (release 1.2 first read
++3.8 ps at FF, between registers of the dematchers' walk). A hold ECO stage
+on the routed partition (``flow/partition/eco.tcl``) therefore times each
+mode alone at FF on extracted wires, buffers every endpoint below 8 ps,
+and routes the changed cells again. The 3 ps above the margin are kept for
+the new wires and for the neighbours that the router moves.
+
 4.3 Clock tree
 --------------
 

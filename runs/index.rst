@@ -46,6 +46,7 @@ release_run                 both levels  +32.6       0         +7.3        0    
 release_1_1                 both levels  +43.5       0         +10.3       0         0      2,101       dbfe21d
 partition_view_trace        both levels  +43.7       0         +7.7        0         0      2,117       bec9c92
 release_1_2                 both levels  +78.6       0         +8.7        0         0      2,110       921ddef
+partition_hold_eco          both levels  +41.9       0         +5.0        0         0      2,084       469a1ec
 ==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records

@@ -25,9 +25,24 @@ at its own commit (release_1_2, Section 1). Release 1.2 places every
 partition port's first cell beside its pin (at most 7.2 um away), gives the
 outputs a 30 fF load budget (Floorplan and Clocking, Section 2.5), writes
 the views of both levels anew, and balances the clock on the routed top.
-The commits after 921ddef change documents and run records only.
-`signoff/pending` holds one row of the project's own, the partition's hold
-margin, and nothing that the sign-off command judges.
+`signoff/pending` holds the project's own rows, and nothing that the
+sign-off command judges.
+
+After the release, a hold ECO stage on the routed partition was added
+(469a1ec) and both levels were built again by one `make signoff` from an
+empty folder at 469a1ec (partition_hold_eco). That rebuild keeps the
+partition's 5 ps hold margin (+7.3 ps at FF, flat timing +5.0 ps), passes
+`make part-compare` and `make lib-compare`, and the partition signs off,
+but it is not released: the partition's own clock-slew check fails at
+60.1 ps against 60 ps, and the top's sign-off failed its record check on a
+setup figure that moved 36.7 ps (+41.9 ps, still met) until
+`runs/signoff.csv` was renewed from that build by `signoff run --record`.
+The file now holds the rebuild's figures. Two flow changes came after the
+rebuild and are not built through both levels: the feeds of the
+partition's early leaf buffers are split (the partition alone, rebuilt
+with it, reads 42.2 ps of clock slew at FF and signs off with hold +9.0 ps;
+partition_hold_eco, Section 4.2), and the top ECO's
+balance step reads the SPEF for each corner.
 
 Releases are named by their commit; a clone of the repository carries no
 tags.
@@ -65,14 +80,14 @@ typical timing view only and are estimates.
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_2 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_2 |
 | Setup at SS, partition | WNS >= 0 at 1.25 ns | +128.3 ps | release_1_2 |
-| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +3.8 ps in both modes: the 5 ps margin is not kept (release 1.1: +6.2 ps) | release_1_2 |
-| Setup at SS, top | WNS >= 0 | +78.6 ps | release_1_2 |
+| Hold, partition, FF | >= 0, 5 ps kept for flat timing | +3.8 ps in both modes: the 5 ps margin is not kept (release 1.1: +6.2 ps); +7.3 ps in the rebuild at 469a1ec, not released | release_1_2, partition_hold_eco |
+| Setup at SS, top | WNS >= 0 | +78.6 ps; +41.9 ps in the rebuild at 469a1ec | release_1_2, partition_hold_eco |
 | Hold, top, SS / FF | >= 0 | +23.4 / +8.7 ps in both modes, read with the partition views' early arcs | release_1_2 |
-| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +61.6 ps, hold +22.5 ps SS and +3.8 ps FF; shift hold +22.5 ps SS and +3.8 ps FF | `make flat-timing`, release_1_2 |
+| Flat timing over both levels (own check) | setup and hold >= 0 at SS and FF in both modes | func setup +61.6 ps, hold +22.5 ps SS and +3.8 ps FF; shift hold +22.5 ps SS and +3.8 ps FF; rebuild at 469a1ec: setup +29.7 ps, hold +23.5 / +5.0 ps in both modes | `make flat-timing`, release_1_2, partition_hold_eco |
 | Transition limit (sign-off, and own check behind the partition pins) | 320 ps at every pin, SS | sign-off electrical check passes; 0 pins over in flat timing | release_1_2 |
 | Clock balance, hub to partition registers (own report) | within 30 ps at SS and FF | 20.7 ps at SS, 22.8 ps at FF on the final top; the routed balance stage added nothing | `make top-clock-report`, release_1_2 |
 | Clock pin slew (sign-off) | 60 ps | partition 16.6 ps, top 37.8 ps | release_1_2 |
-| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 59.4 / 59.9 ps, top 49.1 / 46.2 ps | `make clock-slew`, release_1_2 |
+| Clock slew at every tree pin (own check) | 60 ps at SS and FF | partition 59.4 / 59.9 ps, top 49.1 / 46.2 ps; rebuild at 469a1ec FAIL, partition 59.7 / 60.1 ps | `make clock-slew`, release_1_2, partition_hold_eco |
 | Throughput, matcher and dematcher | >= 12.8 G amplitudes/s | 12.800 and 12.800 | bench test=workload |
 | Bench runs on RTL and netlists | all pass | all pass on RTL, gate-level runs pass on both levels | sign-off bench, gatesim, release_1_2 |
 | Mutants | 26 of 30, 14 of 20 in control | release bars: partition 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20 at release 1.1; with the top-level testbench alone at f6da9f4, partition 28 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | sign-off mutants, release_1_1; verification description, Section 5.1 |
@@ -110,15 +125,25 @@ the top.
 
 - Release 1.2 was not built from an empty folder in one run at its commit:
   `make signoff` at 921ddef redid only the ECO stage on the build of
-  46190d8 (release_1_2, Section 1).
-- Partition hold at FF is +3.8 ps, below the 5 ps kept for flat timing
-  (release 1.1: +6.2 ps), on a port register's scan path into a queue
-  entry. Flat timing reads +3.8 ps as well. No repair was tried.
+  46190d8 (release_1_2, Section 1). The clean rebuild at 469a1ec was one
+  run, but misses the clock-slew check below.
+- Release 1.2's partition hold at FF is +3.8 ps, below the 5 ps kept for
+  flat timing (release 1.1: +6.2 ps), between registers of the dematchers'
+  walk; flat timing reads +3.8 ps as well. The hold ECO stage of 469a1ec
+  gives +7.3 ps and flat +5.0 ps (partition_hold_eco, Section 2), in a build
+  that is not released.
 - The partition's clock slew at the leaf buffer `clkbuf_leaf_13_clk_ports`
-  is 59.9 ps at FF against the 60 ps limit.
-- The routed balance stage reads SS and FF in one session and put the FF
-  offsets 6.1 ps earlier than the one-corner clock report; the cause was not
-  traced. It added nothing in release 1.2.
+  is 59.9 ps at FF in release 1.2 and 60.1 ps in the rebuild, against the
+  60 ps limit: one tree buffer feeds 13 early leaf buffers over 42 um. The
+  split of those feeds after the rebuild is not built through the top
+  (partition_hold_eco, Section 4.2).
+- The routed balance stage read the FF offsets about 6 ps early because it
+  read the SPEF once with two corners loaded; read for each corner it gives
+  the clock report's figures (partition_hold_eco, Section 4.3). The fix
+  came after the rebuild and has run only in the step's report mode.
+- The partition's hold ECO uses the extraction and routing steps of the
+  top's ECO script, so a change to that script rebuilds the partition from
+  routing.
 - Why the hub registers' routed latency moved 12 to 16 ps between release
   1.1 and bec9c92 is read from the recorded figures only, since both
   databases were lost (release_1_2, Section 4.2).
