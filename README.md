@@ -147,7 +147,8 @@ the top.
 - Why the hub registers' routed latency moved 12 to 16 ps between release
   1.1 and bec9c92 is read from the recorded figures only, since both
   databases were lost (release_1_2, Section 4.2).
-- The top's setup margin is +78.6 ps at SS, on `axi_clk_en` into the
+- The top's setup margin is +78.6 ps at SS (+41.9 ps in the rebuild, whose
+  repeaters on that wire came out 41 ps slower), on `axi_clk_en` into the
   AXI clock gate, whose 240 um wire lost 72 ps to the transition limit in
   release 1.0 (release_run, Section 4). No fix was tried.
 - Partition utilization is 55.7% against its 56.0% limit.
