@@ -109,3 +109,9 @@ puts $report [format "%s: worst offset of a partition from the mean of the hub r
   $verdict $worst $limit]
 puts $report [format "FIGURE clock_balance_%s_ps %.1f" $corner $worst]
 close $report
+
+# A miss ends the session with an error, so that make top-clock-report and
+# make signoff fail on it.
+if {$verdict eq "FAIL"} {
+  utl::error FLW 994 [format "clock balance at %s: %.1f ps is over the %.0f ps limit" $corner $worst $limit]
+}

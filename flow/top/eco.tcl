@@ -268,6 +268,7 @@ proc worst_offset {offset} {
   return [expr {max(abs([dict get $offset slow]), abs([dict get $offset fast]))}]
 }
 
+# Returns the worst offset of the two corners.
 proc report_balance {report label offsets} {
   set worst {}
   foreach corner {slow fast} {
@@ -281,8 +282,9 @@ proc report_balance {report label offsets} {
     puts $report [format "balance %-8s %-12s slow %+6.1f ps  fast %+6.1f ps" $label $name \
       [dict get $offset slow] [dict get $offset fast]]
   }
-  puts $report [format "balance %-8s worst    slow %6.1f ps  fast %6.1f ps  (limit 30 ps)" $label \
+  puts $report [format "balance %-8s worst    slow %6.1f ps  fast %6.1f ps" $label \
     [dict get $worst slow] [dict get $worst fast]]
+  return [expr {max([dict get $worst slow], [dict get $worst fast])}]
 }
 
 # A delay buffer between the clk pin and its driver, beside the driver.
@@ -319,7 +321,20 @@ if {$step eq "balance"} {
   foreach name $instances {
     dict set offsets $name [partition_offset $name $hub $inside]
   }
-  report_balance $report $::env(ECO_LABEL) $offsets
+  set worst [report_balance $report $::env(ECO_LABEL) $offsets]
+
+  # With ECO_BALANCE_LIMIT, the step judges the balance against the
+  # specification's target and fails on a miss.
+  if {[env_var_exists_and_non_empty ECO_BALANCE_LIMIT]} {
+    set limit $::env(ECO_BALANCE_LIMIT)
+    set verdict [expr {$worst <= $limit ? "PASS" : "FAIL"}]
+    puts $report [format "balance %-8s %s: worst offset %.1f ps, limit %s ps" \
+      $::env(ECO_LABEL) $verdict $worst $limit]
+    if {$verdict eq "FAIL"} {
+      close $report
+      utl::error FLW 993 [format "clock balance %.1f ps is over the %s ps limit" $worst $limit]
+    }
+  }
 
   if {[env_var_exists_and_non_empty ECO_OUTPUT]} {
     set margin $::env(ECO_BALANCE_MARGIN)

@@ -118,14 +118,49 @@ TOP_NEEDS = @test -f $(1) || { echo "FAIL: $(1) is missing"; exit 1; }
 # TOP_CLOCK_VARIANT=eco reads the ECO stage's results, which sign-off reads.
 TOP_CLOCK_STAGE   ?= 4_cts
 TOP_CLOCK_VARIANT ?= base
+TOP_CLOCK_REPORTS ?= $(TOP_WORK)
+TOP_CLOCK_LOG     ?= clock
 TOP_CLOCK_RUN      = $(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/clock_report.tcl \
                        CLOCK_STAGE=$(TOP_CLOCK_STAGE)
 
+# Both corners run and print their reports; the target fails when either
+# corner is over the 30 ps limit or gave no report.
 top-clock-report:
 	$(call TOP_NEEDS,$(TOP_WORK)/results/asap7/chubut_dm/$(TOP_CLOCK_VARIANT)/$(TOP_CLOCK_STAGE).odb)
-	$(TOP_CLOCK_RUN) CORNERS=slow CLOCK_REPORT=$(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_slow.txt RUN_LOG_NAME_STEM=clock_slow run
-	$(TOP_CLOCK_RUN) CORNERS=fast CLOCK_REPORT=$(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_fast.txt RUN_LOG_NAME_STEM=clock_fast run
-	cat $(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_slow.txt $(TOP_WORK)/clock_$(TOP_CLOCK_STAGE)_fast.txt
+	failed=0; \
+	for corner in slow fast; do \
+	  report=$(TOP_CLOCK_REPORTS)/clock_$(TOP_CLOCK_STAGE)_$$corner.txt; rm -f $$report; \
+	  $(TOP_CLOCK_RUN) CORNERS=$$corner CLOCK_REPORT=$$report RUN_LOG_NAME_STEM=$(TOP_CLOCK_LOG)_$$corner run || failed=1; \
+	  if [ -s $$report ]; then cat $$report; else echo "FAIL: no clock report at $$corner"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# The balance checks on a bad input: a partition view whose registers stand
+# 40 ps later. The clock report and the ECO's final balance step must both
+# fail on the final top.
+.PHONY: test-clock-balance
+
+TOP_BAD_VIEW_DIR = $(FLOW_BUILD)/tests/clock_balance
+
+test-clock-balance:
+	$(call TOP_NEEDS,$(TOP_ECO_RESULTS)/6_final.odb)
+	mkdir -p $(TOP_BAD_VIEW_DIR)
+	python3 $(CASES)/clock_balance_late_view.py $(PART_VIEWS)/dm_partition_slow.lib $(TOP_BAD_VIEW_DIR)/late_slow.lib
+	python3 $(CASES)/clock_balance_late_view.py $(PART_VIEWS)/dm_partition_fast.lib $(TOP_BAD_VIEW_DIR)/late_fast.lib
+	! $(MAKE) --no-print-directory top-clock-report TOP_CLOCK_STAGE=6_final TOP_CLOCK_VARIANT=eco \
+	  TOP_CLOCK_REPORTS=$(TOP_BAD_VIEW_DIR) TOP_CLOCK_LOG=test_clock BLOCK_SLOW_VIEWS=$(TOP_BAD_VIEW_DIR)/late_slow.lib \
+	  BLOCK_FAST_VIEWS=$(TOP_BAD_VIEW_DIR)/late_fast.lib > $(TOP_BAD_VIEW_DIR)/clock_report.log 2>&1
+	grep -q "^FAIL: worst offset of a partition" $(TOP_BAD_VIEW_DIR)/clock_6_final_slow.txt
+	grep -q "^FAIL: worst offset of a partition" $(TOP_BAD_VIEW_DIR)/clock_6_final_fast.txt
+	grep -q "FLW-0994" $(TOP_BAD_VIEW_DIR)/clock_report.log
+	! $(TOP_ECO_ORFS) RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/eco.tcl ECO_REPORT=$(TOP_BAD_VIEW_DIR)/eco.rpt \
+	  BLOCK_SLOW_VIEWS=$(TOP_BAD_VIEW_DIR)/late_slow.lib BLOCK_FAST_VIEWS=$(TOP_BAD_VIEW_DIR)/late_fast.lib \
+	  ECO_STEP=balance ECO_LABEL=final ECO_INPUT=$(TOP_ECO_RESULTS)/6_final.odb \
+	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_BALANCE_LIMIT=$(TOP_ECO_BALANCE_LIMIT) \
+	  RUN_LOG_NAME_STEM=test_balance_final run > $(TOP_BAD_VIEW_DIR)/eco_balance.log 2>&1
+	grep -q "balance final    FAIL: worst offset" $(TOP_BAD_VIEW_DIR)/eco.rpt
+	grep -q "FLW-0993" $(TOP_BAD_VIEW_DIR)/eco_balance.log
+	@echo "both clock balance checks failed on the late view"
 
 check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 	env CHECK_LEVEL=top CHECK_DB=$< CHECK_SETTINGS="$(TOP_SETTINGS_ORDER)" $(FLOORPLAN_CHECK)
@@ -213,6 +248,10 @@ TOP_ECO_CLOCK_SLEW = 60
 # 30 ps limit to the repair passes and the router.
 TOP_ECO_BALANCE_MARGIN = 20
 
+# The specification's balance target in ps, against which the final balance
+# report fails the stage.
+TOP_ECO_BALANCE_LIMIT = 30
+
 # Repair passes as mode:corner:actions, in this order. Clock pins come first,
 # since their repeaters move the latencies that the other passes repair
 # against. Setup at SS is repaired again last, after the fast corner's hold
@@ -283,6 +322,7 @@ $(TOP_ECO_REPORT): $(TOP_STAMPS)/eco.sha1
 	fi
 	$(call TOP_ECO_FIGURES,after,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef)
 	$(TOP_ECO_RUN) ECO_STEP=balance ECO_LABEL=final ECO_INPUT=$(TOP_ECO_RESULTS)/6_final.odb \
-	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=eco_balance_final run
+	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_BALANCE_LIMIT=$(TOP_ECO_BALANCE_LIMIT) \
+	  RUN_LOG_NAME_STEM=eco_balance_final run
 	mv $(TOP_ECO_REPORT).new $@
 	cat $@
