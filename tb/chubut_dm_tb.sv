@@ -688,9 +688,18 @@ module chubut_dm_tb;
     end
   end
 
-  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid) begin
+  always @(s_axi_awready or s_axi_wready or s_axi_arready) begin
     if (judging && $realtime != last_axi_edge_time) begin
-      fail("an AXI handshake output changed between axi_clk edges");
+      fail("an AXI ready output changed between axi_clk edges");
+    end
+  end
+
+  // A valid may also fall between edges when axi_rst_n falls, since a slave
+  // drives RVALID and BVALID low during reset (AMBA AXI protocol
+  // specification, Section A3.1.2).
+  always @(s_axi_bvalid or s_axi_rvalid) begin
+    if (judging && $realtime != last_axi_edge_time && !(!axi_rst_n && !s_axi_bvalid && !s_axi_rvalid)) begin
+      fail("an AXI valid output changed between axi_clk edges outside an AXI reset's assertion");
     end
   end
 
@@ -759,11 +768,12 @@ module chubut_dm_tb;
     if (s_axi_arready && s_axi_rvalid) begin
       fail("s_axi_arready while read data is pending");
     end
-    if (!axi_closed && bvalid_before && !b_taken
+    // A response waiting for its ready is dropped by an AXI reset.
+    if (!axi_closed && axi_rst_n && bvalid_before && !b_taken
         && (!s_axi_bvalid || s_axi_bresp !== bresp_before)) begin
       fail("write response dropped or changed before it was taken");
     end
-    if (!axi_closed && rvalid_before && !r_taken
+    if (!axi_closed && axi_rst_n && rvalid_before && !r_taken
         && (!s_axi_rvalid || s_axi_rdata !== rdata_before || s_axi_rresp !== rresp_before)) begin
       fail("read data dropped or changed before it was taken");
     end
@@ -1643,6 +1653,74 @@ module chubut_dm_tb;
     expect_register(ID,            RESET_ID,          what);
   endtask
 
+  // A response waits for its ready at 0 when axi_rst_n falls between two
+  // axi_clk edges. RVALID and BVALID must be 0 from the assertion until the
+  // release (AMBA AXI protocol specification, Section A3.1.2). The request is
+  // a read of ID or a write of TABLE_DATA_LO, driven here so that the ready
+  // stays at 0.
+  task automatic axi_valid_reset(input bit write);
+    string what = write ? "write response" : "read response";
+    bit    taken = 1'b0;
+    int    waited = 0;
+    real   fraction;
+    real   low_ns;
+    axi_align();
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = TABLE_DATA_LO;
+      s_axi_wvalid  = 1'b1;
+      s_axi_wdata   = random_word();
+      s_axi_wstrb   = 4'hF;
+      s_axi_bready  = 1'b0;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr  = ID;
+      s_axi_rready  = 1'b0;
+    end
+    while (!taken) begin
+      @(sample_point);
+      taken = axi_edge_coming() && (write ? s_axi_awready : s_axi_arready);
+      @(drive_point);
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("%s: request not taken", what));
+        return;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+
+    // Held for two more axi_clk edges, then the reset between two edges
+    axi_align();
+    axi_align();
+    if (!(write ? s_axi_bvalid : s_axi_rvalid)) begin
+      fail($sformatf("%s: no response waiting before the AXI reset", what));
+    end
+    @(posedge clk);
+    fraction = random_fraction();
+    #(fraction * period_ns);
+    axi_rst_n = 1'b0;
+    low_ns    = 0.0;
+    #0.001;
+    while (low_ns < real'(AXI_RESET_CYCLES) * period_ns) begin
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        fail($sformatf("%s: bvalid %b rvalid %b %.3f ns into an AXI reset asserted %.0f%% into a clk cycle",
+                       what, s_axi_bvalid, s_axi_rvalid, low_ns + 0.001, 100.0 * fraction));
+        break;
+      end
+      #(0.1 * period_ns);
+      low_ns += 0.1 * period_ns;
+    end
+    if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+      fail($sformatf("%s: bvalid %b rvalid %b at the end of an AXI reset", what, s_axi_bvalid, s_axi_rvalid));
+    end
+    axi_rst_n = 1'b1;
+    note($sformatf("%s held by its ready: bvalid and rvalid 0 through an AXI reset asserted %.0f%% into a clk cycle",
+                   what, 100.0 * fraction));
+    wait_axi_open();
+  endtask
+
   task automatic run_axi_reset();
     logic [31:0] data;
     logic [1:0]  read_response;
@@ -1655,6 +1733,11 @@ module chubut_dm_tb;
     int          root = int'(root_address(second_composition));
 
     bring_up(8, 8);
+
+    // Valids through an AXI reset asserted between edges, block idle
+    axi_valid_reset(1'b0);
+    axi_valid_reset(1'b1);
+
     start_block(second_table, second_composition);
 
     // AXI reset one word into a frame

@@ -109,7 +109,11 @@ module dm_axi_regs (
   // --------------------------------------------------------------------------
 
   // The gate equals stage 1 AND stage 2: it closes one edge after the
-  // synchronizer and opens one edge before the logic runs.
+  // synchronizer and opens one edge before the logic runs. The write
+  // response and read data valids are also ANDed with the synchronizer's
+  // output, which falls as soon as axi_rst_n does, because a slave drives
+  // BVALID and RVALID low during reset (AMBA AXI protocol specification,
+  // Section A3.1.2). They still rise only at an edge.
   always_ff @(posedge axi_clk) begin
     stage1_rst_n <= sync_rst_n;
     reset_n      <= stage1_rst_n;
@@ -140,7 +144,7 @@ module dm_axi_regs (
   assign s_axi_wready     = write_ready & gate;
   assign write_taken      = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
   assign write_register   = s_axi_awaddr[7:2];
-  assign s_axi_bvalid     = response_valid & gate;
+  assign s_axi_bvalid     = response_valid & gate & sync_rst_n;
   assign s_axi_bresp      = write_response & {2{gate}};
   assign response_pending = response_valid | table_request;
   assign table_accepted   = !enable & !active & idle & core_up & !table_acknowledge;
@@ -248,7 +252,7 @@ module dm_axi_regs (
   // --------------------------------------------------------------------------
 
   assign s_axi_arready = read_ready & gate;
-  assign s_axi_rvalid  = read_valid & gate;
+  assign s_axi_rvalid  = read_valid & gate & sync_rst_n;
   assign s_axi_rresp   = read_response & {2{gate}};
   assign read_taken    = s_axi_arready & s_axi_arvalid;
   assign read_register = s_axi_araddr[7:2];
