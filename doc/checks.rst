@@ -37,6 +37,7 @@ Timing model     ``lib_compare.tcl``           ``lib-compare``             OpenS
 Partition view   ``part_compare.tcl``          ``part-compare``            OpenSTA
 Scan shift       ``scan_shift.py``             ``scan-shift``              Python, Icarus
 Port budgets     ``budget_check.py``           ``budget-check``            Python
+Clock balance    ``clock_report.tcl`` (top)    ``top-clock-report``        OpenROAD
 ===============  ============================  ==========================  ===============
 
 ``make checks`` runs every check but the two view comparisons on the final
@@ -46,6 +47,13 @@ the same scripts on the placed databases, whose figures are not sign-off
 figures. Netlists are written from the same databases by OpenROAD, without
 fill, decap and tap cells, into ``build/checks/netlists``. ``make checks-bad``
 runs each check on its bad input (Section 7).
+
+The clock balance check measures each partition's registers, at its ``clk``
+pin's arrival plus the midpoint of the view's clock tree arcs, against the
+mean of the hub registers, one session a corner, and fails when either
+corner is over 30 ps. ``make signoff`` runs it on the ECO stage's final top
+(``TOP_CLOCK_STAGE=6_final TOP_CLOCK_VARIANT=eco``). The ECO stage's own
+balance report on the same top fails the stage in the same way.
 
 2 Four-state reset check
 ========================
@@ -358,6 +366,9 @@ Scan shift     ``scan_broken_chain.v``             16 chains through eight small
                                                    chain 5 tied off
 Port budgets   ``budget_wider_output.toml``        A 900 ps output maximum in the   ``func`` output maximum       ``budget-check-bad``
                                                    configuration                    differs
+Clock balance  ``clock_balance_late_view.py``      Both clock tree arcs of the      FAIL at both corners, and     ``test-clock-balance``
+                                                   partition views' ``clk`` 40 ps   the ECO's final balance
+                                                   later                            step fails
 =============  ==================================  ===============================  ============================  ======================
 
 8 Results

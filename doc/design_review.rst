@@ -69,8 +69,8 @@ R9    A sequence with nine 0s walked from row   moderate  Every load writes all 
                                                           level.
 R10   One hub register feeds partitions 10 um   moderate  Minimum delays in the partition budgets, hub  ``make flat-timing``, hold at
       to 260 um away. A near one got its data             and partition registers balanced within 30    FF over all eight instances,
-      33 ps after the hub clock at FF, while              ps at both corners, and 5 ps of partition     ``clocks``
-      the stock tree clocked it up to 85 ps               hold margin.
+      33 ps after the hub clock at FF, while              ps at both corners, and 5 ps of partition     ``make top-clock-report``,
+      the stock tree clocked it up to 85 ps               hold margin.                                  which fails over 30 ps
       late, so hold failed by about 65 ps on
       about 240 inputs.
 R11   Index 1 takes two bits of word 0 and 28   moderate  Transit counts from the cycle in which the    ``make transit``
@@ -103,7 +103,10 @@ C1    A reset gated ready and valid             serious   Holds. The gates are r
       asynchronously, so they changed between             synchronizer. They close one edge after it,   ``test=axi_reset`` (outputs
       edges in neighbours that were still                 at least two edges before the logic enters    change only at edges),
       running.                                            reset, and open on the edge at which the      ``crossings``
-                                                          logic leaves reset.
+                                                          logic leaves reset. ``s_axi_bvalid`` and
+                                                          ``s_axi_rvalid`` alone also fall with
+                                                          ``axi_rst_n``, as the AMBA AXI protocol
+                                                          specification, Section A3.1.2, asks.
 C2    With the copy loaded in every idle        moderate  Holds. The copy is loaded only while ACTIVE   ``test=axi_reset`` with (7, 6,
       cycle, an AXI reset as a frame started              is 0 and the datapath is idle, sampled on     5, 2) loaded
       could load the reset values of the                  the same edge as ENABLE, and the inputs

@@ -21,7 +21,9 @@ Section 6, which describes the boundary of the hardened partition
 A transfer on a stream takes place at a rising edge of ``clk`` at which both
 ``valid`` and ``ready`` are 1. A source holds ``valid`` and the data until the
 transfer. ``ready`` may fall and rise in any cycle. Every output of the block is
-driven by a register or by a register and a reset gate (Section 5).
+driven by a register or by a register and a reset gate (Section 5), and
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``axi_rst_n`` falls
+(Section 5.2).
 
 2 Top ports
 ===========
@@ -268,7 +270,12 @@ First edge of normal operation             4                   3
 =========================================  ==================  ====================
 
 The port gates are registers, so every ``ready`` and ``valid`` output changes
-only at an edge of its own clock. The gates close before the logic behind
+only at an edge of its own clock, with one exception: ``s_axi_bvalid`` and
+``s_axi_rvalid`` are also cleared by the AXI synchronizer's output, so they
+fall as soon as ``axi_rst_n`` falls, between edges, and stay 0 until the AXI
+gates open, as the AMBA AXI protocol specification, Section A3.1.2, asks of a
+slave during reset. A response waiting for its ``ready`` is then dropped. Both
+still rise only at an ``axi_clk`` edge. The gates close before the logic behind
 them enters reset, and a transfer that is taken in the cycles between is
 discarded by the reset. No port accepts a transfer while the logic behind it
 is in reset. The core gates close ``pl_in_ready``, ``pl_out_valid``,

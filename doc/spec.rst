@@ -779,7 +779,8 @@ Corners                                           setup SS 0.63 V 100 C,        
 On-chip variation                                 5%, 10% on typical-only macros  Limit
 Top port budgets                                  Section 7.1                     Limit
 Partition port budgets                            Section 7.2                     7.2
-Hub to partition register balance                 30 ps at both corners           6.1
+Hub to partition register balance                 30 ps at both corners,          6.1
+                                                  ``make top-clock-report``
 Partition hold margin for flat timing             5 ps                            7.2
 Flat setup and hold, all eight instances          no negative slack, one          Limit
                                                   partition variant
@@ -797,3 +798,8 @@ Static IR drop, partition, top, flat              1%, 2%, 3%                    
 Scan chains                                       16                              Limit
 DRC and LVS                                       no class beyond a stock block   Limit
 ================================================  ==============================  ==========
+
+The balance target is judged by ``make top-clock-report`` on the final top,
+which fails when either corner is over 30 ps. The sign-off command's
+``clocks`` check does not stand in for it, because at the top it counts only
+the top's own registers.

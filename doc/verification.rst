@@ -115,8 +115,13 @@ Run                                        Checks                               
                                            write, and in each of twelve cycles after the acceptance of a
                                            table write, with one frame each way after each to show the
                                            configuration and the table contents.
-``+test=axi_reset +seed=4``                (7, 6, 5, 2) loaded. An AXI reset of the minimum length one word    R1, R6, R12,
-                                           into a payload frame: the frames in flight finish with the old      C1, C2
+``+test=axi_reset +seed=4``                First, with the block idle, a read of ID held by ``s_axi_rready``   R1, R6, R12,
+                                           = 0 and a write held by ``s_axi_bready`` = 0, each met by an AXI    C1, C2
+                                           reset asserted between two edges: ``s_axi_bvalid`` and
+                                           ``s_axi_rvalid`` must be 0 from 1 ps after the assertion, checked
+                                           every 0.125 ns until the release. Then (7, 6, 5, 2) loaded. An AXI
+                                           reset of the minimum length one word into a payload frame: the
+                                           frames in flight finish with the old
                                            configuration, both inputs stop at a frame boundary, STATUS shows
                                            neither ACTIVE nor BUSY, and every register reads its reset value.
                                            A read and a write presented inside the reset are taken only after
@@ -205,10 +210,15 @@ specification should settle the following points.
 5 Results
 =========
 
-The last run of ``tb/run.sh``, on the RTL frozen at ``f83a9e8`` with the
-bench of commit ``f6da9f4``, which adds ``+test=capacity``, gave the results
-of the following table (Verilator 5.046, ``+period_ns=1.25``). All twelve
-runs together took 4.2 s of wall time, and the build takes about a minute.
+The last run of ``tb/run.sh``, on the RTL and bench of commit ``1c88b74``,
+which clears ``s_axi_bvalid`` and ``s_axi_rvalid`` with ``axi_rst_n`` and
+adds the two held responses to ``+test=axi_reset``, gave the results of the
+following table (Verilator 5.046, ``+period_ns=1.25``). All twelve runs
+together took 7.6 s of wall time, beside a layout run, and the build takes
+about a minute and a half. Before the RTL change of that commit, the read
+case failed 1 ps into the reset with ``s_axi_rvalid`` at 1, and the write
+case, run first in a copy of the bench, failed in the same way with
+``s_axi_bvalid`` at 1.
 No run fails, so the bench has no pending row.
 
 =========================================  ======  ========  ==========================================================
@@ -217,29 +227,31 @@ Run                                        Result  Time (s)  Figures and observa
 ``+test=workload``                         pass    0.4       ``match_gamps`` 12.800, ``dematch_gamps`` 12.800, window
                                                              from 36,680 ns to 37,080 ns (``window_from_ns``,
                                                              ``window_to_ns``)
-``+test=stalls +seed=1``                   pass    0.4       400 amplitude and 300 payload words checked
-``+test=stalls +seed=2 +composition=2``    pass    0.4       400 amplitude and 300 payload words checked
-``+test=core_reset +seed=3``               pass    0.4       1,442 amplitude and 1,147 payload words checked through six
+``+test=stalls +seed=1``                   pass    0.6       400 amplitude and 300 payload words checked
+``+test=stalls +seed=2 +composition=2``    pass    0.9       400 amplitude and 300 payload words checked
+``+test=core_reset +seed=3``               pass    0.8       1,442 amplitude and 1,147 payload words checked through six
                                                              resets. The first input word after each reset is taken
                                                              at the 9th edge after the release. A reset 0 to 4 cycles
                                                              after a table write is accepted gives SLVERR, 5 to 11
                                                              cycles after gives OKAY.
-``+test=axi_reset +seed=4``                pass    0.4       The read and write presented inside the reset are taken at
-                                                             the 6th ``axi_clk`` edge after the release. A reset 0 to 5
-                                                             cycles after a table write is accepted abandons the
-                                                             response, 6 and 7 cycles after come after the answer.
-``+test=joint_reset +seed=5``              pass    0.3       902 amplitude and 687 payload words checked
-``+test=joint_reset +seed=6``              pass    0.3       706 amplitude and 528 payload words checked
-``+test=registers +seed=7``                pass    0.3       2 of 4 STATUS reads fall between a table write and its
+``+test=axi_reset +seed=4``                pass    0.8       Both held responses fall with resets asserted 64% and 42%
+                                                             into a ``clk`` cycle. The read and write presented inside
+                                                             the reset are taken at the 6th ``axi_clk`` edge after the
+                                                             release. A reset 0 to 7 cycles after a table write is
+                                                             accepted abandons the response: at 6 and 7 cycles the
+                                                             response is up, and falls with the reset.
+``+test=joint_reset +seed=5``              pass    0.7       902 amplitude and 687 payload words checked
+``+test=joint_reset +seed=6``              pass    0.8       706 amplitude and 528 payload words checked
+``+test=registers +seed=7``                pass    0.6       2 of 4 STATUS reads fall between a table write and its
                                                              answer, both with TABLE_BUSY
-``+test=enable +seed=8``                   pass    0.3
-``+test=invalid +seed=9``                  pass    0.3       21 sequences in error in the planned frames, counted
+``+test=enable +seed=8``                   pass    0.8
+``+test=invalid +seed=9``                  pass    0.4       21 sequences in error in the planned frames, counted
                                                              exactly
 ``+test=test_mode +seed=10``               pass    0.0       The read and write waiting through the AXI reset are taken
                                                              at the 4th edge after the release. One STATUS read falls
                                                              on the 3rd and one on the 4th ``clk`` edge after a core
                                                              release. 414 ns simulated
-``+test=capacity +seed=11``                pass    0.4       With both outputs stalled, 130 payload and 174 amplitude
+``+test=capacity +seed=11``                pass    0.5       With both outputs stalled, 130 payload and 174 amplitude
                                                              words are taken before the inputs stop, against at least
                                                              120 and 160
 =========================================  ======  ========  ==========================================================

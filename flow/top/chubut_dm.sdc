@@ -112,6 +112,14 @@ set_output_delay {*}$axi_outside -min 0    $axi_outputs
 # through them. The bound makes assertion reach every synchronizer within one
 # core clock cycle, and the hold check is dropped because the port has no
 # clock edge to hold against.
+#
+# axi_rst_n also clears s_axi_bvalid and s_axi_rvalid as soon as it falls
+# (AMBA AXI protocol specification, Section A3.1.2): it clears the AXI
+# synchronizer's registers asynchronously, and their output closes the gate
+# in front of each port. The timer follows no arc through an asynchronous
+# clear, so that path has no delay here and no exception is set on it. The
+# release reaches both ports from the synchronizer's last register on
+# axi_clk, timed with the AXI output budget above.
 set_input_delay 0 -clock clk [get_ports {core_rst_n axi_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

@@ -72,6 +72,8 @@ set_output_delay {*}$outside -min 0    $outputs
 # In test mode each reset port drives its domain's reset directly, so scan
 # controls it. The bound holds its assertion to one shift cycle, and the
 # hold check is dropped because the port has no clock edge to hold against.
+# axi_rst_n also reaches s_axi_bvalid and s_axi_rvalid through the gates in
+# front of them, and the bound holds that path less their output budget.
 set_input_delay 0 -clock clk [get_ports {core_rst_n axi_rst_n}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
