@@ -160,7 +160,9 @@ ENABLE
   Requests operation. The block starts when ENABLE is 1 and the datapath is
   idle (Section 4.3). Clearing it lets each direction finish its frame in
   flight, after which both inputs stop accepting words and the datapath
-  drains.
+  drains. If ENABLE is set again while ACTIVE is still 1, the run goes on
+  with its configuration copy, and an input's ``ready`` can rise one ``clk``
+  cycle after the write.
 
 ACTIVE
   The core domain is running from its configuration copy. Both input streams
@@ -172,7 +174,8 @@ ACTIVE
 
 BUSY
   The datapath holds a word, an index, a sequence or a pending table row
-  anywhere between the input and output port registers.
+  anywhere from the input port registers to the output port registers, both
+  included. While CORE_RESET is 1, BUSY may read either value.
 
 CORE_RESET
   The core domain is in reset or its port gates are closed (Section 5).
@@ -221,13 +224,20 @@ last state of the composition are written with 0.
 -----------------------
 
 The port takes one write and one read at a time. ``s_axi_awready`` and
-``s_axi_wready`` are 1 together, only while both ``s_axi_awvalid`` and
+``s_axi_wready`` are registers and are 1 together: they rise for one
+``axi_clk`` cycle on the edge after one at which both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are 1 and no write response is pending, so the address and
-data of a write are always taken on the same ``axi_clk`` edge. The response
-follows on the next ``axi_clk`` edge, except for a table write, whose response
-waits for the broadcast. ``s_axi_arready`` is 1 while ``s_axi_arvalid`` is 1
-and no read data is pending, and the read data follows on the next edge.
-``s_axi_bresp`` and ``s_axi_rresp`` are 0 (OKAY) or 2 (SLVERR).
+data of a write are always taken on the same edge, the second at the
+earliest. The response is presented from the edge that takes the write, so
+the master can take it on the next ``axi_clk`` edge, except for an accepted
+table write, whose response waits for the broadcast. A refused table write is
+answered like any other write. ``s_axi_arready`` is a register too: it rises
+for one cycle on the edge after one at which ``s_axi_arvalid`` is 1 and no
+read data is pending, so a read is taken on the second edge at the earliest.
+The read data is presented from the edge that takes the read, in the same
+way as a write response. A read returns the registers and status bits as
+they stand just before the edge that takes it. ``s_axi_bresp`` and
+``s_axi_rresp`` are 0 (OKAY) or 2 (SLVERR).
 
 A read and a write taken on the same ``axi_clk`` edge are independent. When
 they name the same register, the read returns the value from before the
@@ -292,9 +302,11 @@ Section 6, derives both.
 
 A core reset alone clears every core-domain register in the spine and in the
 partitions: queues, engines, gearboxes, port registers, the configuration copy,
-ACTIVE and ERROR_COUNT. Partial frames are discarded. The register file keeps
-its contents, so the block starts again when the reset ends if ENABLE is 1 and
-the tables are loaded. The table contents are kept.
+ACTIVE and ERROR_COUNT. Partial frames are discarded. A core reset can cut an
+output frame short. The first output word after the reset starts a new frame.
+The register file keeps its contents, so the block starts again when the
+reset ends if ENABLE is 1 and the tables are loaded. The table contents are
+kept.
 
 An AXI reset alone clears the register file to its reset values, so ENABLE
 becomes 0. The core domain finishes the frame in flight in each direction with
@@ -384,7 +396,10 @@ With ENGINE_PAIRS = 1 a write naming engine 1 is dropped and a grant naming
 engine 1 is answered with ``valid`` = 0. ``stat_error`` pulses one cycle
 before the pointer output shows the index that it belongs to.
 
-The pointer outputs show the queue pointers one cycle late. Without a grant,
+The pointer outputs show the queue pointers one cycle late, and
+``stat_busy`` shows the queues and engines one cycle late in the same way. A
+queue is full or empty as it stands in cycle 0, before the engine's own access
+at the end of that cycle. Without a grant,
 ``seq_valid``, ``seq_data``, ``didx_valid`` and ``didx_data`` are 0, so the
 top can merge the answers of the eight partitions with an OR. ``cfg_*`` must
 be stable from two cycles before any engine starts until every engine is idle.
