@@ -123,3 +123,15 @@ set_output_delay {*}$axi_outside -min 0    $axi_outputs
 set_input_delay 0 -clock clk [get_ports {core_rst_n axi_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
+
+# While the flow leaves test_mode free, axi_rst_n also reaches s_axi_bvalid
+# and s_axi_rvalid through the synchronizer's test-mode multiplexer, a path
+# of shift alone, which the shift SDC bounds. With the bound above less the
+# AXI output budget it would have to take 0 ps, which no path can, and the
+# flow's repair chased it (-508 ps at the clock tree stage of the first build
+# with the path). This bound leaves it the reset's 1,250 ps inside the block.
+# Sign-off holds test_mode at 0, which cuts the path, and never reads it.
+if {[info exists ::env(FLOW_SCAN_PATHS_TIMED)]} {
+  set_max_delay 2500 -ignore_clock_latency -from [get_ports axi_rst_n] \
+    -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+}
