@@ -135,6 +135,24 @@ top-clock-report:
 	done; \
 	exit $$failed
 
+# Delay from axi_rst_n to s_axi_bvalid and s_axi_rvalid through the AXI
+# synchronizer's asynchronous clear, at each corner, on the ECO stage's final
+# top: a measurement with no limit (integration notes, Section 6.3).
+.PHONY: top-reset-valids
+
+TOP_RESET_RUN = $(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_DIR_SCRIPTS)/reset_valids.tcl RESET_STAGE=6_final
+
+top-reset-valids:
+	$(call TOP_NEEDS,$(TOP_ECO_RESULTS)/6_final.odb)
+	for run in slow:0 slow:1 fast:1; do \
+	  corner=$${run%:*}; arcs=$${run#*:}; \
+	  report=$(TOP_WORK)/reset_valids_$${corner}_$$arcs.txt; rm -f $$report; \
+	  $(TOP_RESET_RUN) CORNERS=$$corner RESET_CLEAR_ARCS=$$arcs RESET_REPORT=$$report \
+	    RUN_LOG_NAME_STEM=reset_valids_$${corner}_$$arcs run || exit 1; \
+	  test -s $$report || { echo "FAIL: no report at $$corner"; exit 1; }; \
+	  cat $$report; \
+	done
+
 # The balance checks on a bad input: a partition view whose registers stand
 # 40 ps later. The clock report and the ECO's final balance step must both
 # fail on the final top.
