@@ -367,7 +367,7 @@ Scan shift     ``scan_broken_chain.v``             16 chains through eight small
 Port budgets   ``budget_wider_output.toml``        A 900 ps output maximum in the   ``func`` output maximum       ``budget-check-bad``
                                                    configuration                    differs
 Clock balance  ``clock_balance_late_view.py``      Both clock tree arcs of the      FAIL at both corners, and     ``test-clock-balance``
-                                                   partition views' ``clk`` 40 ps   the ECO's final balance
+                                                   partition views' ``clk`` 60 ps   the ECO's final balance
                                                    later                            step fails
 =============  ==================================  ===============================  ============================  ======================
 

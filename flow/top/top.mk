@@ -154,7 +154,7 @@ top-reset-valids:
 	done
 
 # The balance checks on a bad input: a partition view whose registers stand
-# 40 ps later. The clock report and the ECO's final balance step must both
+# 60 ps later. The clock report and the ECO's final balance step must both
 # fail on the final top.
 .PHONY: test-clock-balance
 

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# clock_balance_late_view.py : bad partition view, registers 40 ps late
+# clock_balance_late_view.py : bad partition view, registers 60 ps late
 # ==============================================================================
 """Writes a copy of a partition timing view whose clk pin has both clock tree
-path arcs 40 ps later, so that every partition's registers stand 40 ps after
-the hub registers' mean on top of the real offset. The clock balance checks
-must fail on it. Usage: clock_balance_late_view.py GOOD_VIEW BAD_VIEW"""
+path arcs 60 ps later, so that every partition's registers stand 60 ps
+later against the hub registers than in the real view. On the final top of
+the rebuild at 7794015 that put them 75.2 ps late at SS and 49.2 ps at FF
+(real view: 15.2 ps late and 19.2 ps early). The clock balance checks must
+fail on it. Usage: clock_balance_late_view.py GOOD_VIEW BAD_VIEW"""
 
 import re
 import sys
 
-SHIFT_PS = 40.0
+SHIFT_PS = 60.0
 
 good, bad = sys.argv[1], sys.argv[2]
 text = open(good).read()
