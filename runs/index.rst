@@ -47,6 +47,7 @@ release_1_1                 both levels  +43.5       0         +10.3       0    
 partition_view_trace        both levels  +43.7       0         +7.7        0         0      2,117       bec9c92
 release_1_2                 both levels  +78.6       0         +8.7        0         0      2,110       921ddef
 partition_hold_eco          both levels  +41.9       0         +5.0        0         0      2,084       469a1ec
+release_1_3                 both levels  +47.1       0         +4.6        0         0      2,074       522f4f1
 ==========================  ===========  ==========  ========  ==========  ========  =====  ==========  =======
 
 2 Records
