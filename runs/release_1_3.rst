@@ -19,12 +19,12 @@ report and the ECO stage's final balance step fail on a partition more than
 ECO stage and the split tree feeds of partition_hold_eco, Section 4.2, and the
 top's ECO balance step reads the SPEF once for each corner.
 
-Two builds were made this session, each in a fresh clone with an empty
-build folder:
+Two builds were made, each in a fresh clone:
 
-1. ``make part-final part-abstract`` at 8576e19 from 11:11 to 11:50 UTC (8
-   threads), then ``make signoff`` in the same clone moved on to 8f4e271
-   from 11:51 to 14:34 UTC (10 threads for the top). The partition stages
+1. With an empty build folder, ``make part-final part-abstract`` at 8576e19
+   from 11:11 to 11:50 UTC (8 threads), then ``make signoff`` in the same
+   clone moved on to 8f4e271 from 11:51 to 14:34 UTC (10 threads for the
+   top). The partition stages
    were up to date by their content stamps, since no partition input
    differs between the two commits. This build (7794015 and 8f4e271 carry
    the same flow) is not released; Section 2 gives the reason.
