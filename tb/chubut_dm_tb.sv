@@ -2470,12 +2470,21 @@ module chubut_dm_tb;
   // Run: capacity under stalled outputs
   // --------------------------------------------------------------------------
 
-  // Each of the 16 channels holds four entries in its input queue and four
-  // results in its output queue, those in flight in its engine included, so
-  // 8 frames must fit each way before an input stops.
-  localparam int HELD_FRAMES   = 8;
-  localparam int QUIET_CYCLES  = 600;
-  localparam int STALL_CYCLES  = 1000000;
+  // With both outputs stalled, each of the 16 channels ends with four
+  // entries in its input queue and four results in its output queue, those
+  // in flight in its engine included, and each gatherer's landing queue
+  // holds six results that left the engines (specification, Sections 3.5,
+  // 4.1 and 4.3). So at least 134 indices and 134 sequences must have been
+  // written into the input queues before an input stops. An index is 30
+  // bits and a sequence 40, so the inputs must have taken at least 126
+  // payload and 168 amplitude words. A channel that stops at three entries
+  // in its input queue leaves the count short.
+  localparam int HELD_RESULTS         = 16 * (4 + 4) + 6;
+  localparam int HELD_PAYLOAD_WORDS   = (HELD_RESULTS * 30 + 31) / 32;
+  localparam int HELD_AMPLITUDE_WORDS = (HELD_RESULTS * 40 + 31) / 32;
+  localparam int OFFERED_FRAMES       = 16;
+  localparam int QUIET_CYCLES         = 600;
+  localparam int STALL_CYCLES         = 1000000;
 
   // Sources run at about a third of the rate, so every engine goes idle
   // between two of its sequences and must restart with three results
@@ -2491,7 +2500,7 @@ module chubut_dm_tb;
     pl_out_stall_left  = STALL_CYCLES;
     amp_out_stall_left = STALL_CYCLES;
     set_rates(65, 0);
-    offer_frames(2 * HELD_FRAMES, 2 * HELD_FRAMES);
+    offer_frames(OFFERED_FRAMES, OFFERED_FRAMES);
 
     while (quiet < QUIET_CYCLES) begin
       wait_cycles(1);
@@ -2509,13 +2518,13 @@ module chubut_dm_tb;
     if (sources_empty()) begin
       fail("capacity: the sources ran out before the inputs stopped");
     end
-    if (payload_taken < longint'(HELD_FRAMES * FRAME_PAYLOAD_WORDS)) begin
+    if (payload_taken < longint'(HELD_PAYLOAD_WORDS)) begin
       fail($sformatf("capacity: %0d payload words taken with the outputs stalled, %0d expected at least",
-                     payload_taken, HELD_FRAMES * FRAME_PAYLOAD_WORDS));
+                     payload_taken, HELD_PAYLOAD_WORDS));
     end
-    if (amplitude_taken < longint'(HELD_FRAMES * FRAME_AMPLITUDE_WORDS)) begin
+    if (amplitude_taken < longint'(HELD_AMPLITUDE_WORDS)) begin
       fail($sformatf("capacity: %0d amplitude words taken with the outputs stalled, %0d expected at least",
-                     amplitude_taken, HELD_FRAMES * FRAME_AMPLITUDE_WORDS));
+                     amplitude_taken, HELD_AMPLITUDE_WORDS));
     end
 
     // Outputs released
