@@ -165,9 +165,10 @@ Run                                        Checks                               
                                            showing CORE_RESET and a table write answered SLVERR, then OKAY
                                            after the release. Both resets together.
 ``+test=capacity +seed=11``                Both outputs stalled and both inputs offered at about a third of    none
-                                           the full rate. At least the eight frames each way that the queues
-                                           hold (120 payload and 160 amplitude words) must be taken before an
-                                           input stops, and every word after the release is checked.
+                                           the full rate. At least the 134 results each way that the queues
+                                           and a landing queue hold (126 payload and 168 amplitude words)
+                                           must be taken before an input stops, and every word after the
+                                           release is checked.
 =========================================  ==================================================================  ==============
 
 R5, R8, R10 and R11 are not testbench findings. They are covered by the power
@@ -193,9 +194,9 @@ specification should settle the following points.
    words never arrive after ENABLE is cleared. The bench expects BUSY to stay
    1 and the port to take the remaining words when they come.
 4. The specification gives no capacity of the block. ``+test=capacity``
-   requires only that the inputs take the eight frames each way that the
-   queues hold while both outputs are stalled, and does not check an exact
-   figure.
+   requires only that the inputs take the 134 results each way that the
+   queues and a landing queue hold while both outputs are stalled, and does
+   not check an exact figure.
 5. Section 3.3 defines the function by the table rule. For rows that break
    it (counts of 2^32 and more), the bench expects the saturation of the
    reference model.
@@ -210,50 +211,56 @@ specification should settle the following points.
 5 Results
 =========
 
-The last run of ``tb/run.sh``, on the RTL and bench of commit ``1c88b74``,
-which clears ``s_axi_bvalid`` and ``s_axi_rvalid`` with ``axi_rst_n`` and
-adds the two held responses to ``+test=axi_reset``, gave the results of the
-following table (Verilator 5.046, ``+period_ns=1.25``). All twelve runs
-together took 7.6 s of wall time, beside a layout run, and the build takes
-about a minute and a half. Before the RTL change of that commit, the read
-case failed 1 ps into the reset with ``s_axi_rvalid`` at 1, and the write
-case, run first in a copy of the bench, failed in the same way with
-``s_axi_bvalid`` at 1.
+The last run of ``tb/run.sh``, on the RTL of commit ``1c88b74`` and the
+bench of commit ``f9c9ee1``, which raises the lower bound of
+``+test=capacity`` to the 134 results that the queues and a landing queue
+hold, gave the results of the following table (Verilator 5.046,
+``+period_ns=1.25``). All twelve runs together took 8.6 s of wall time, and
+the build takes about a minute and a half. The figures that the logs print
+were read from this run's logs and equal those of the run at ``1c88b74``.
+Two that the bench does not print, the response up at 6 and 7 cycles in
+``+test=axi_reset`` and the 4 STATUS reads of ``+test=registers``, stand
+from that run, whose stimulus is the same. At ``1c88b74``, which clears ``s_axi_bvalid`` and
+``s_axi_rvalid`` with ``axi_rst_n`` and adds the two held responses to
+``+test=axi_reset``, the read case had failed 1 ps into the reset with
+``s_axi_rvalid`` at 1 before the RTL change, and the write case, run first
+in a copy of the bench, had failed in the same way with ``s_axi_bvalid`` at
+1.
 No run fails, so the bench has no pending row.
 
 =========================================  ======  ========  ==========================================================
 Run                                        Result  Time (s)  Figures and observations
 =========================================  ======  ========  ==========================================================
-``+test=workload``                         pass    0.4       ``match_gamps`` 12.800, ``dematch_gamps`` 12.800, window
+``+test=workload``                         pass    0.7       ``match_gamps`` 12.800, ``dematch_gamps`` 12.800, window
                                                              from 36,680 ns to 37,080 ns (``window_from_ns``,
                                                              ``window_to_ns``)
-``+test=stalls +seed=1``                   pass    0.6       400 amplitude and 300 payload words checked
+``+test=stalls +seed=1``                   pass    0.8       400 amplitude and 300 payload words checked
 ``+test=stalls +seed=2 +composition=2``    pass    0.9       400 amplitude and 300 payload words checked
-``+test=core_reset +seed=3``               pass    0.8       1,442 amplitude and 1,147 payload words checked through six
+``+test=core_reset +seed=3``               pass    1.0       1,442 amplitude and 1,147 payload words checked through six
                                                              resets. The first input word after each reset is taken
                                                              at the 9th edge after the release. A reset 0 to 4 cycles
                                                              after a table write is accepted gives SLVERR, 5 to 11
                                                              cycles after gives OKAY.
-``+test=axi_reset +seed=4``                pass    0.8       Both held responses fall with resets asserted 64% and 42%
+``+test=axi_reset +seed=4``                pass    0.6       Both held responses fall with resets asserted 64% and 42%
                                                              into a ``clk`` cycle. The read and write presented inside
                                                              the reset are taken at the 6th ``axi_clk`` edge after the
                                                              release. A reset 0 to 7 cycles after a table write is
                                                              accepted abandons the response: at 6 and 7 cycles the
                                                              response is up, and falls with the reset.
 ``+test=joint_reset +seed=5``              pass    0.7       902 amplitude and 687 payload words checked
-``+test=joint_reset +seed=6``              pass    0.8       706 amplitude and 528 payload words checked
-``+test=registers +seed=7``                pass    0.6       2 of 4 STATUS reads fall between a table write and its
+``+test=joint_reset +seed=6``              pass    0.7       706 amplitude and 528 payload words checked
+``+test=registers +seed=7``                pass    0.9       2 of 4 STATUS reads fall between a table write and its
                                                              answer, both with TABLE_BUSY
 ``+test=enable +seed=8``                   pass    0.8
-``+test=invalid +seed=9``                  pass    0.4       21 sequences in error in the planned frames, counted
+``+test=invalid +seed=9``                  pass    0.7       21 sequences in error in the planned frames, counted
                                                              exactly
 ``+test=test_mode +seed=10``               pass    0.0       The read and write waiting through the AXI reset are taken
                                                              at the 4th edge after the release. One STATUS read falls
                                                              on the 3rd and one on the 4th ``clk`` edge after a core
                                                              release. 414 ns simulated
-``+test=capacity +seed=11``                pass    0.5       With both outputs stalled, 130 payload and 174 amplitude
+``+test=capacity +seed=11``                pass    0.6       With both outputs stalled, 130 payload and 174 amplitude
                                                              words are taken before the inputs stop, against at least
-                                                             120 and 160
+                                                             126 and 168
 =========================================  ======  ========  ==========================================================
 
 ``+test=capacity`` stalls ``pl_out`` and ``amp_out`` and offers both inputs
@@ -261,11 +268,31 @@ at about a third of the full rate, so that every engine goes idle between
 two of its sequences. Each of the 16 channels has an input and an output
 queue of depth 4, and an engine takes a new index or sequence when its
 output queue has room for every result in flight (specification, Sections
-3.5 and 4.1). Eight frames each way, 120 payload and 160 amplitude words,
-must therefore be taken before an input stops. The run counts the words
-taken once neither input has moved for 600 cycles, then releases the
-outputs and checks every word that follows. It bounds the capacity from
-below and does not fix it.
+3.5 and 4.1). A distributor serves the channels in turn and stops only at a
+channel whose input queue is full, and the engines of a direction have read
+the same number of entries give or take one, in channel order, so once the
+inputs stop every input queue holds four entries. Each gatherer's landing
+queue holds six results (Section 4.3), which have left the engines. So at
+least 16 x (4 + 4) + 6 = 134 indices and 134 sequences have entered the
+input queues, and an index of 30 bits and a sequence of 40 need at least
+126 payload and 168 amplitude words. The run counts the words taken once
+neither input has moved for 600 cycles, then releases the outputs and
+checks every word that follows. It bounds the capacity from below and does
+not fix it. The bound does not count the words that the port registers, the
+gearboxes and the north and south ends hold, which is why the design takes
+6 amplitude and 4 payload words more.
+
+A distributor that stops at three entries in some input queues leaves the
+count short. The room test of ``dm_sequence_distributor`` with the far
+pointer's bits 2 and 0 inverted instead of bit 2 alone, which lets a queue
+whose read pointer is odd take three entries and one whose read pointer is
+even take five, passed every run against the earlier bound of 160 amplitude
+words and now fails this run, with 163 amplitude words taken against at
+least 168. The same change in ``dm_index_distributor`` also passed every
+run against the earlier bound of 120 payload words, and now fails this run
+with 122 payload words against at least 126. Both were run in a copy of the
+repository with the RTL changed and this bench, and the RTL of the
+repository was not changed.
 
 The bench, coverage and gate-level checks of the sign-off command passed on
 the RTL at commit ``5b62679`` with the first eleven runs, and the gate-level
@@ -338,7 +365,7 @@ named.
 Mutant     Change                                                      Outcome
 =========  ==========================================================  ==============================================
 Top 22     ``dm_dematcher`` of ``u_part_e3`` engine 0 counts           Caught by ``+test=capacity``, which took 155
-           ``walk_active`` as 1 in ``in_flight``, so an idle engine    amplitude words against at least 160
+           ``walk_active`` as 1 in ``in_flight``, so an idle engine    amplitude words against at least 168
            counts one sequence too many
 Top 106    The sequence queue (``dm_queue``) of ``u_part_e3`` engine   Reason A
            0 takes a write while full
@@ -473,6 +500,10 @@ Only ``+test=test_mode`` sets ``test_mode``, and it loads no table and moves
 no data, so no run moves data while the bank clock gates are open. No run
 sets ``scan_en``. The bench does not check the block after a core
 reset shorter than the minimum length, and it takes no throughput figure
-under stalls. The gate-level runs of the sign-off command pass on the
+under stalls. No run stops the outputs at a point where every input queue
+of a direction has an even read pointer, the only case in which the
+distributor change of Section 5 writes a fifth entry into a full queue, so
+no run shows the sequence that the queue then drops. The capacity run
+catches that change by the entries that it leaves out instead. The gate-level runs of the sign-off command pass on the
 partition's synthesized and final netlists from three random
 starts and from all ones (partition_route_third).

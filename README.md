@@ -41,6 +41,14 @@ reset path while `test_mode` was free and the flow's repair chased it
 Releases are named by their commit; a clone of the repository carries no
 tags.
 
+Since release 1.3 only the testbench has changed (f9c9ee1): `+test=capacity`
+now counts the gatherers' landing queues in the words that the inputs must
+take while both outputs are stalled, at least 126 payload and 168 amplitude
+words against 130 and 174 taken (verification description, Section 5). A
+distributor whose room test lets some queues stop at three entries passed
+the earlier bound and fails this one. The RTL, constraints and flow are
+those of the release, so its layout and timing figures stand.
+
 Closed in release 1.3: RTL change 1c88b74 (`s_axi_bvalid` and
 `s_axi_rvalid` low for the whole of an AXI reset), with a testbench case that
 failed before it; the clock balance check fails on a miss, seen on a bad
